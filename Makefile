@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/bajada_cm.toml
 THREADS ?= 8
 
-.PHONY: all ci test cases check-cases early check-floorplan signoff clean
+.PHONY: all ci test cases check-cases early check-floorplan check-sources signoff clean
 
 all: place
 
@@ -40,6 +40,13 @@ early: $(BUILD)/place.odb
 
 check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The IR feed points in the sign-off configuration follow the floorplan
+check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
+	SOURCES_DB=$(BUILD)/floorplan.odb SOURCES_BUMPS=$(BUILD)/bumps.txt SOURCES_OUT=$(BUILD)/sources.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl > $(BUILD)/sources.log
+	python3 -c 'import sys; sys.exit(0 if open(sys.argv[1]).read() in open(sys.argv[2]).read() else 1)' \
+	  $(BUILD)/sources.toml $(CONFIG) || { echo "$(CONFIG): feed points differ from $(BUILD)/sources.toml"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -26,11 +26,15 @@ FLOW_TIME    = /usr/bin/time -f '%e s, %M kB' -o
 FLOW_ENV     = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_ROUTABILITY=$(FLOW_ROUTABILITY) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(FLOW_TOP)
 FLOW_ROAD    = env $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place flow-check flow-check-selftest flow-clean
+.PHONY: synth floorplan place cts grt route final flow-check flow-check-selftest flow-clean
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place:     $(BUILD)/place.odb $(BUILD)/place.png
+cts:       $(BUILD)/cts.odb
+grt:       $(BUILD)/grt.odb
+route:     $(BUILD)/route.odb
+final:     $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 
 $(BUILD):
 	mkdir -p $@
@@ -62,12 +66,44 @@ $(BUILD)/interim.sdc: flow/flow.mk | $(BUILD)
 	$(file >$@,$(FLOW_INTERIM_SDC))
 
 # ----------------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------------
+
+# Each stage has a stamp holding the checksums of its scripts and sources and
+# the flow settings. A stamp is rewritten only when that content changes, so
+# a fresh checkout over an earlier build folder reruns nothing.
+.PHONY: FORCE
+FORCE:
+
+define flow_stamp
+$$(BUILD)/$(1).inputs: FORCE | $$(BUILD)
+	@{ sha256sum $(2); echo '$$(FLOW_ENV) $(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+FLOW_SYNTH_ARGS = FLOW_PERIOD_PS=$(FLOW_PERIOD) FLOW_SYNTH_VT="$(FLOW_SYNTH_VT)" FLOW_CLOCKGATE_MIN=$(FLOW_CG_MIN)
+
+$(eval $(call flow_stamp,synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/kit.tcl,$(FLOW_SYNTH_ARGS)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_SOURCES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+$(eval $(call flow_stamp,global_place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/global_place.tcl flow/scan_swap.tcl flow/region_gates.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_stamp,place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/place.tcl))
+$(eval $(call flow_stamp,cts,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/cts.tcl))
+$(eval $(call flow_stamp,grt,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/grt.tcl))
+$(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl))
+$(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl))
+
+# An OpenROAD stage: the log keeps the tool's messages, the console its errors
+define flow_road
+$(FLOW_TIME) $(BUILD)/$(1).time $(FLOW_ROAD) -log $(BUILD)/$(1).log flow/$(1).tcl > $(BUILD)/$(1).out 2>&1 \
+  || { tail -n 5 $(BUILD)/$(1).out; false; }
+endef
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD)/synth.v: $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/kit.tcl | $(BUILD)
-	$(FLOW_TIME) $(BUILD)/synth.time env $(FLOW_ENV) FLOW_FILES="$(FLOW_RTL)" \
-	  FLOW_PERIOD_PS=$(FLOW_PERIOD) FLOW_SYNTH_VT="$(FLOW_SYNTH_VT)" FLOW_CLOCKGATE_MIN=$(FLOW_CG_MIN) \
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(FLOW_TIME) $(BUILD)/synth.time env $(FLOW_ENV) FLOW_FILES="$(FLOW_RTL)" $(FLOW_SYNTH_ARGS) \
 	  yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	@tail -n 25 $(BUILD)/synth_stat.txt
 
@@ -75,18 +111,44 @@ $(BUILD)/synth.v: $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/kit.tcl | $(BUI
 # Floorplan, placement
 # ----------------------------------------------------------------------------
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_SOURCES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-	$(FLOW_TIME) $(BUILD)/floorplan.time $(FLOW_ROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.inputs
+	$(call flow_road,floorplan)
 
-$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(FLOW_SDC_DEPS) flow/global_place.tcl flow/scan_swap.tcl $(FLOW_SOURCES)
-	$(FLOW_TIME) $(BUILD)/global_place.time $(FLOW_ROAD) -log $(BUILD)/global_place.log flow/global_place.tcl > /dev/null
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/global_place.inputs
+	$(call flow_road,global_place)
 
-$(BUILD)/place.odb: $(BUILD)/global_place.odb $(FLOW_SDC_DEPS) flow/place.tcl $(FLOW_SOURCES)
-	$(FLOW_TIME) $(BUILD)/place.time $(FLOW_ROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null
+$(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.inputs
+	$(call flow_road,place)
 	@cat $(BUILD)/place_summary.txt
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
 	$(FLOW_PYTHON) flow/picture.py $(BUILD)/place_boxes.txt $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, extraction and stream-out
+# ----------------------------------------------------------------------------
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.inputs
+	$(call flow_road,cts)
+	@cat $(BUILD)/cts_summary.txt
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.inputs
+	$(call flow_road,grt)
+	@cat $(BUILD)/grt_summary.txt
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/drt.inputs
+	$(call flow_road,drt)
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/finish.inputs
+	$(call flow_road,finish)
+	@cat $(BUILD)/final_summary.txt
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(FLOW_PYTHON) flow/gds.py $(BUILD)/final.def $@ $(FLOW_TOP) > $(BUILD)/gds.log 2>&1 || { tail $(BUILD)/gds.log; false; }
+	@tail -n 1 $(BUILD)/gds.log
+
+$(BUILD)/final.png: $(BUILD)/final.gds flow/layout_picture.py
+	$(FLOW_PYTHON) flow/layout_picture.py $< $@
 
 # ----------------------------------------------------------------------------
 # CI checks

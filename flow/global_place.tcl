@@ -23,6 +23,7 @@ repair_tie_fanout TIELOx1_ASAP7_75t_$primary_vt/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_$primary_vt/H
 
 source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/region_gates.tcl
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -35,7 +36,12 @@ utl::teeStringBegin
 global_placement {*}$placement_args
 set text [utl::teeStringEnd]
 
-# Buffers from the timing-driven passes need their supplies
+# ----------------------------------------------------------------------------
+# Scan chains, then supplies for every new cell
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_stitch.tcl
+foreach inst $gates { $inst setPlacementStatus PLACED }
 global_connect
 
 # Last overflow and congestion estimate of the placer

@@ -59,10 +59,13 @@ proc read_constraints {{free_test 1}} {
     source $::kit_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # The tree runs on M5 and M6, not at the platform's 51 ohm/um
+    set_wire_rc -clock -layer M5
 }
 
 proc set_layer_ranges {} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M5-M6
 }
 
 # ----------------------------------------------------------------------------

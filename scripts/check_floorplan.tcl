@@ -220,6 +220,95 @@ set plain [expr {$flops - $scan_flops}]
 judge [expr {$plain <= 4}] "every flop a scan flop but the reset synchronizers" "$scan_flops of $flops, $plain plain"
 judge [expr {[llength $scan_enable_missing] == 0}] "scan enable on every scan flop" "[llength $scan_enable_missing] missing"
 
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# Loads of a net through buffers: scan inputs and output ports
+proc shift_loads {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* [[$inst getMaster] getName]] && $pin eq "SI"} {
+                lappend loads [list flop $inst]
+            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend pending $out }
+            }
+        }
+    }
+    return $loads
+}
+
+# Chains traced from scan_in to scan_out
+set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 pclk}
+set visited [dict create]
+set chain_faults {}
+set lengths {}
+dict for {chain clock} $chain_clocks {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    if {$net eq "NULL"} { lappend chain_faults "scan_in\[$chain\] unconnected"; continue }
+    set length 0
+    set last ""
+    set ended ""
+    while {1} {
+        set loads [shift_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $chain forks or stops after $length flops ([llength $loads] shift loads)"
+            break
+        }
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} { set ended $item; break }
+        if {[dict exists $visited [$item getName]]} { lappend chain_faults "chain $chain loops at [$item getName]"; break }
+        dict set visited [$item getName] $chain
+        if {[clock_port [$item findITerm CLK]] ne $clock} {
+            lappend chain_faults "chain $chain ($clock) holds [$item getName] of another clock"
+        }
+        incr length
+        set last $item
+        set net [[$item findITerm QN] getNet]
+        if {$net eq "NULL"} { lappend chain_faults "chain $chain stops at [$item getName]"; break }
+    }
+    if {$ended ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at '$ended'" }
+    if {$last ne "" && [regexp {_sync[./\\]+stage1} [$last getName]]} {
+        lappend chain_faults "chain $chain ends on synchronizer first stage [$last getName]"
+    }
+    lappend lengths $length
+}
+judge [expr {[llength $chain_faults] == 0}] "eight chains by clock, port to port" \
+    [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : "lengths $lengths"}]
+judge [expr {[dict size $visited] == $scan_flops}] "every scan flop on one chain" "[dict size $visited] of $scan_flops"
+set clock_lengths [lrange $lengths 0 6]
+set spread [expr {[llength $clock_lengths] == 7 ? [tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] : -1}]
+judge [expr {$spread >= 0 && $spread <= 2}] "clk chains balanced within two flops" "spread $spread"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------

@@ -1,0 +1,120 @@
+# ============================================================================
+# cts.tcl    clock tree, then setup and hold repair at both corners
+# ============================================================================
+
+source [file dirname [info script]]/open.tcl
+
+open_stage place
+read_constraints
+set_layer_ranges
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set primary_vt [lindex $vt_flavours 0]
+set hold_margin  20
+set setup_margin 10
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocks them well
+# before their registers. An SRAM that shares its gated clock with registers
+# is taken off before the tree and hung on the leaf net of its nearest
+# register after it. An SRAM alone behind a leaf gate stays on it.
+set detached {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [$iterm isInputSignal] && ![[$other getMaster] isBlock]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $registers]} continue
+    lappend detached [list $pin $registers]
+    $pin disconnect
+}
+puts "SRAM clock pins detached: [llength $detached]"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_$primary_vt \
+    -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt] \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets
+
+# Each detached SRAM goes to the leaf net of the register nearest its pin
+foreach item $detached {
+    lassign $item pin registers
+    set pin_box [$pin getBBox]
+    set best NULL
+    set best_distance 1e18
+    foreach iterm $registers {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $iterm
+        }
+    }
+    set leaf [$best getNet]
+    $pin connect $leaf
+    puts [format "%s/clk on %s, %.1f um from %s" [[$pin getInst] getName] [$leaf getName] \
+        [micron $best_distance] [[$best getInst] getName]]
+}
+
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Propagated clocks and repair
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_clock_skew > $build/cts_skew_before.txt
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_db $build/cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_clock_skew > $build/cts_skew.txt
+report_clock_latency > $build/cts_latency.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $build/cts_hold.txt
+
+set summary [open $build/cts_summary.txt w]
+foreach scene {slow fast} {
+    set handle [sta::find_scene $scene]
+    puts $summary [format "%-22s %10.1f" ${scene}_setup_wns_ps [sta::time_sta_ui [sta::worst_slack_scene $handle max]]]
+    puts $summary [format "%-22s %10.1f" ${scene}_setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]]]
+    puts $summary [format "%-22s %10.1f" ${scene}_hold_wns_ps [sta::time_sta_ui [sta::worst_slack_scene $handle min]]]
+}
+set buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match CLKBUF* [$inst getName]]} { incr buffers }
+}
+puts $summary [format "%-22s %10d" clock_buffers $buffers]
+puts $summary [format "%-22s %10.1f" cell_area_um2 [cell_area]]
+close $summary

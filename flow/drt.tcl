@@ -1,0 +1,37 @@
+# ============================================================================
+# drt.tcl    detailed routing and filler cells
+# ============================================================================
+
+source [file dirname [info script]]/open.tcl
+
+open_stage grt
+set ::clock_tree_built 1
+read_constraints
+set_layer_ranges
+
+if {![grt::have_routes]} { error "grt.odb holds no global routes" }
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $build/drt_violations.rpt \
+    -output_maze $build/drt_maze.log \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Filler and decap cells
+# ----------------------------------------------------------------------------
+
+set primary_vt [lindex $vt_flavours 0]
+filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    string cat ${cell}_ASAP7_75t_$primary_vt
+}]
+check_placement -verbose
+global_connect
+
+write_db $build/route.odb

@@ -1,0 +1,61 @@
+# ============================================================================
+# grt.tcl    global routing and repair on routed parasitics
+# ============================================================================
+
+source [file dirname [info script]]/open.tcl
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_layer_ranges
+set_dont_use $dont_use_cells
+
+set hold_margin  20
+set setup_margin 10
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+set first_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set first_hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+
+# ----------------------------------------------------------------------------
+# Repair, routed again where cells changed
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
+estimate_parasitics -global_routing
+
+write_db $build/grt.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $build/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/grt_electrical.txt
+report_clock_skew > $build/grt_skew.txt
+
+set summary [open $build/grt_summary.txt w]
+puts $summary [format "%-22s %10.1f" first_slow_setup_wns_ps $first_setup]
+puts $summary [format "%-22s %10.1f" first_fast_hold_wns_ps $first_hold]
+foreach scene {slow fast} {
+    set handle [sta::find_scene $scene]
+    puts $summary [format "%-22s %10.1f" ${scene}_setup_wns_ps [sta::time_sta_ui [sta::worst_slack_scene $handle max]]]
+    puts $summary [format "%-22s %10.1f" ${scene}_setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]]]
+    puts $summary [format "%-22s %10.1f" ${scene}_hold_wns_ps [sta::time_sta_ui [sta::worst_slack_scene $handle min]]]
+}
+puts $summary [format "%-22s %10.1f" cell_area_um2 [cell_area]]
+close $summary
