@@ -44,7 +44,8 @@
       "+test=resets",
       "+test=apb",
       "+test=scope",
-      "+test=errors"
+      "+test=errors",
+      "+test=entries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,6 +36,7 @@ ST_ILLEGAL   = 1 << 0
 ST_SL_CREDIT = 1 << 1
 ST_FB_CREDIT = 1 << 2
 ST_WDAT      = 1 << 3
+ST_RDAT      = 1 << 4
 ST_CRSP      = 1 << 5
 
 # ============================================================================
@@ -1026,6 +1027,15 @@ class Run:
         self.text(f"apb 1 {address:03x} {data:08x} {err} {0:08x} {0:08x}")
         self.system.advance(APB_CYCLES)
 
+    # A value the model cannot give: any nonzero one, then the same again
+    def apb_nonzero(self, address):
+        self.text(f"apb_nonzero {address:03x}")
+        self.system.advance(APB_CYCLES)
+
+    def apb_unchanged(self, address):
+        self.text(f"apb_unchanged {address:03x}")
+        self.system.advance(APB_CYCLES)
+
     def do(self, action, argument=0):
         self.text(f"do {action} {argument}")
 
@@ -1082,6 +1092,18 @@ class Run:
     def apb_reset_in_access(self, data):
         self.do("apb_reset_mid_access", data)
         self.system.advance(64)
+
+    def apb_in_core_reset(self):
+        self.do("apb_core_reset_access", 0)
+        self.system.core_reset(112)
+
+    def apb_reset_with_access(self):
+        self.do("apb_reset_access", 0)
+        self.system.advance(96)
+
+    def test_mode_reset(self):
+        self.do("test_mode_reset", 0)
+        self.system.core_reset(112)
 
     def status_event(self, action, bits, argument=0):
         self.do(action, argument)
@@ -1552,6 +1574,19 @@ def build_resets():
     run.apb_reset_in_access(0x44)
     run.apb_read(A_WINDOW_SYSTEM)
     run.apb_write(A_WINDOW_SYSTEM, 8)
+
+    run.note("APB read while the core is held in reset")
+    run.apb_write(A_WINDOW_GROUP, 7)
+    run.apb_in_core_reset()
+    run.apb_read(A_WINDOW_GROUP)
+
+    run.note("APB access in the first pclk cycle after an APB reset")
+    run.apb_reset_with_access()
+    run.apb_read(A_WINDOW_GROUP)
+
+    run.note("test_mode raised during a core reset")
+    run.test_mode_reset()
+
     for number in range(10):
         run.request(MIX[number % len(MIX)], run.fresh_line(), gap=1)
     finish(run)
@@ -1725,8 +1760,8 @@ def build_scope():
     run.wait(4)
     run.apb_read(A_TRAIN_DROPS)
 
-    # The count depends on how fast the queue drains, so only the clear is
-    # checked; the index is not looked up again.
+    # The count depends on how fast the queue drains, so it is only checked
+    # to be nonzero and to stay as it is; the index is not looked up again.
     run.note("training queue overrun by forty updates to one word")
     index = run.rng.randrange(4096)
     burst = [run.fresh_line(index=index, home=home % 8)
@@ -1735,6 +1770,13 @@ def build_scope():
         run.request(CLAIM, line, gap=1 if number else 0)
     run.wait(8)
     run.apb_read(A_TRAIN_DROPS, mask=0)
+    run.apb_nonzero(A_TRAIN_DROPS)
+
+    # REGION_CTRL of an odd region has the low index bits of TRAIN_DROPS
+    run.note("REGION_CTRL writes leave TRAIN_DROPS as it is")
+    for region in (1, 3):
+        run.apb_write(region_base(region) + 8, 0)
+    run.apb_unchanged(A_TRAIN_DROPS)
     run.apb_write(A_TRAIN_DROPS, 0)
     run.apb_read(A_TRAIN_DROPS)
     finish(run)
@@ -1810,6 +1852,117 @@ def build_errors():
     return run
 
 
+def build_entries():
+    run = Run("entries", 112)
+    start(run)
+
+    # Requests sent together take the entries in order, so each case below
+    # reaches every entry
+    run.note("a lost claim in every entry, windows 0, line free at release")
+    for address in (A_WINDOW_GROUP, A_WINDOW_CHIP, A_WINDOW_SYSTEM):
+        run.apb_write(address, 0)
+    claims = []
+    for number in range(ENTRIES):
+        line = run.fresh_line()
+        claim = run.request(CLAIM, line, gap=1 if number else 0)
+        run.foreign(1, INVALIDATING[number % 3], line, ref=claim.tag,
+                    event=EV_CMD_FIRST, hold=4)
+        run.foreign(2, READ, line, ref=claim.tag, event=EV_COMPLETE, gap=10)
+        claims.append(claim)
+    run.wait(4)
+    assert all(claim.status == S_LOST for claim in claims)
+    for address, value in ((A_WINDOW_GROUP, 2), (A_WINDOW_CHIP, 4),
+                           (A_WINDOW_SYSTEM, 8)):
+        run.apb_write(address, value)
+
+    # Master 1 protects each line through the first repeat, and master 2
+    # snoops once while the entry protects and once in its first backoff
+    run.note("two retries in every entry, protection checked between them")
+    lines = [run.fresh_line(home=number % 8) for number in range(ENTRIES)]
+    for line in lines:
+        run.protect(1, line, 0, 285)
+    retried = []
+    for number, line in enumerate(lines):
+        request = run.request((CLAIM, KILL)[number % 2], line,
+                              gap=2 if number else 0)
+        run.foreign(2, READ, line, ref=request.tag, event=EV_CMD_FIRST,
+                    gap=30)
+        run.foreign(2, READ, line, ref=request.tag, event=EV_CMD_FIRST,
+                    gap=100)
+        retried.append(request)
+    run.wait(4)
+    assert all(request.retries == 2 for request in retried)
+    assert all(request.status == OK for request in retried)
+
+    run.note("stray read beats for queued reads in entries 8 to 39")
+    run.knob("cmd_ready", 0)
+    for number in range(8):
+        run.request(CLAIM, run.fresh_line(), gap=1 if number else 0)
+    for _ in range(LINE_SLOTS):
+        run.request(READ, run.fresh_line(), gap=1)
+    run.idle(60)
+    for entry in range(8, ENTRIES):
+        run.status_event("stray_rdat", ST_RDAT, entry)
+    run.knob("cmd_ready", 1)
+    run.wait(4)
+
+    # The three oldest reads are granted into the command path although
+    # fb_cmd_ready is low, so they are ISSUED and take their beats
+    run.note("thirty-two read slots after reads in entries 8 to 39, stray "
+             "read beats for queued reads in entries 3 to 31")
+    read_slots(run, range(3, LINE_SLOTS))
+
+    run.note("stray read beats for released reads in every entry")
+    for entry in range(ENTRIES):
+        run.status_event("stray_rdat", ST_RDAT, entry)
+
+    run.note("thirty-two read slots after reads in entries 0 to 31")
+    read_slots(run, ())
+
+    run.note("a writeback in entries 32 to 39")
+    run.knob("cmd_ready", 0)
+    for number in range(LINE_SLOTS):
+        run.request(CLAIM, run.fresh_line(), gap=1 if number else 0)
+    for _ in range(ENTRIES - LINE_SLOTS):
+        run.request(WRITEBACK, run.fresh_line(), gap=1)
+    run.idle(60)
+    run.knob("cmd_ready", 1)
+    run.wait(4)
+    for entries in ("32 to 39", "0 to 31"):
+        run.note(f"thirty-two write slots after writebacks in entries "
+                 f"{entries}")
+        run.knob("cmd_ready", 0)
+        writes = [run.request(WRITEBACK, run.fresh_line(),
+                              gap=1 if number else 0)
+                  for number in range(LINE_SLOTS)]
+        claim = run.request(CLAIM, run.fresh_line(), gap=1)
+        run.idle(80)
+        run.check("acc", writes[-1])
+        run.check("acc", claim)
+        run.knob("cmd_ready", 1)
+        run.wait(4)
+        completed(run, writes + [claim])
+    finish(run)
+    return run
+
+
+# Thirty-two reads and a claim behind them: the claim is taken only if
+# every read slot was freed
+def read_slots(run, strays):
+    run.knob("cmd_ready", 0)
+    reads = [run.request(READ, run.fresh_line(), gap=1 if number else 0)
+             for number in range(LINE_SLOTS)]
+    claim = run.request(CLAIM, run.fresh_line(), gap=1)
+    run.idle(60)
+    run.check("acc", reads[-1])
+    run.check("acc", claim)
+    for entry in strays:
+        run.status_event("stray_rdat", ST_RDAT, entry)
+    run.knob("cmd_ready", 1)
+    run.wait(4)
+    completed(run, reads + [claim])
+
+
 RUNS = {
     "workload":   build_workload,
     "quarter":    build_quarter,
@@ -1822,6 +1975,7 @@ RUNS = {
     "apb":        build_apb,
     "scope":      build_scope,
     "errors":     build_errors,
+    "entries":    build_entries,
 }
 
 # ============================================================================

@@ -61,14 +61,16 @@ localparam int     REQ_LATENCY  = 5;
 localparam int     SNP_LATENCY  = 2;
 localparam int     MAX_REQUESTS = 8192;
 localparam int     POOL         = 512;
-localparam int     MAX_FOREIGN  = 128;
-localparam int     MAX_GUARDS   = 256;
+localparam int     MAX_FOREIGN  = 512;
+localparam int     MAX_GUARDS   = 512;
 localparam int     WAIT_LIMIT   = 20000;
 localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
 
 localparam logic [11:0] A_SLICE         = 12'h004;
+localparam logic [11:0] A_WINDOW_GROUP  = 12'h008;
 localparam logic [11:0] A_WINDOW_SYSTEM = 12'h010;
 localparam logic [11:0] A_BACKOFF       = 12'h01C;
+localparam logic [11:0] A_UNMAPPED      = 12'h020;
 
 // ----------------------------------------------------------------------------
 // Masters of the simulated system

@@ -176,6 +176,7 @@ bit     fb_wdat_counted      = 1'b0;
 longint first_sl_wdat_credit = -1;
 longint first_fb_rdat_credit = -1;
 int     stray_crsp_id        = -1;
+int     stray_rdat_id        = -1;
 
 // ----------------------------------------------------------------------------
 // Measurements
@@ -972,10 +973,26 @@ task automatic fabric_read_beat();
     if (rdat_due[index] <= cycle + 1 &&
         (pick < 0 || rdat_due[index] < rdat_due[pick]))
       pick = index;
-  if (pick < 0 || fb_rdat_credits <= 0) begin
+  if (fb_rdat_credits <= 0) begin
     fb_rdat_valid <= #DRIVE_DELAY 1'b0;
     return;
   end
+
+  // A stray beat goes out only when no line's beat is due
+  if (pick < 0 && stray_rdat_id >= 0) begin
+    fb_rdat_credits--;
+    fb_rdat_valid <= #DRIVE_DELAY 1'b1;
+    fb_rdat_id    <= #DRIVE_DELAY 6'(stray_rdat_id);
+    fb_rdat_beat  <= #DRIVE_DELAY 2'(stray_rdat_id % 4);
+    fb_rdat_data  <= #DRIVE_DELAY {8{32'hdead_beef}};
+    stray_rdat_id = -1;
+    return;
+  end
+  if (pick < 0) begin
+    fb_rdat_valid <= #DRIVE_DELAY 1'b0;
+    return;
+  end
+
   req = rdat_req[pick];
   fb_rdat_credits--;
   fb_rdat_valid <= #DRIVE_DELAY 1'b1;

@@ -41,6 +41,28 @@ task automatic apb_shadow(input logic [11:0] address, input logic [31:0] data);
   if ((address & 12'hffc) == A_BACKOFF) reg_backoff = int'(data[7:0]);
 endtask
 
+logic [31:0] apb_kept = '0;
+
+// A read that must return the value kept by an earlier one, or with
+// compare 0 any nonzero value, which is then kept
+task automatic apb_keep(input logic [11:0] address, input bit compare);
+  logic [31:0] got;
+  bit slverr;
+  bit completed;
+  apb_access(1'b0, address, '0, got, slverr, completed);
+  if (!completed || slverr) begin
+    fail($sformatf("APB read of %03h: completed %0d, pslverr %0d", address,
+                   completed, slverr));
+    return;
+  end
+  if (compare && got != apb_kept)
+    fail($sformatf("APB read of %03h: %08h, kept %08h", address, got,
+                   apb_kept));
+  if (!compare && got == '0)
+    fail($sformatf("APB read of %03h: 0, expected a nonzero value", address));
+  apb_kept = got;
+endtask
+
 task automatic apb_check(input bit write, input logic [11:0] address,
                          input logic [31:0] wdata, input int err,
                          input logic [31:0] rdata, input logic [31:0] mask);
@@ -160,6 +182,79 @@ task automatic do_apb_reset_mid_access(input logic [31:0] data);
   apb_penable = 1'b0;
   #41.7 presetn = 1'b1;
   repeat (2) @(posedge pclk);
+endtask
+
+// A read that counts the pclk cycles of its access phase without pready
+task automatic apb_timed_read(input logic [11:0] address, output int waits,
+                              output bit slverr, output bit completed);
+  @(negedge pclk);
+  apb_psel    = 1'b1;
+  apb_penable = 1'b0;
+  apb_pwrite  = 1'b0;
+  apb_paddr   = address;
+  apb_pwdata  = '0;
+  @(negedge pclk);
+  apb_penable = 1'b1;
+  waits = 0;
+  while (!apb_pready && waits < 400) begin
+    @(negedge pclk);
+    waits++;
+  end
+  completed = apb_pready;
+  slverr    = apb_pslverr;
+  @(negedge pclk);
+  apb_psel    = 1'b0;
+  apb_penable = 1'b0;
+endtask
+
+// An APB read while the core is held in reset. The APB side has seen the
+// reset, so it answers by itself with one wait state and pslverr.
+task automatic do_apb_core_reset_access();
+  int waits;
+  bit slverr;
+  bit completed;
+  assert_core_reset();
+  repeat (4) @(negedge pclk);
+  apb_timed_read(A_WINDOW_GROUP, waits, slverr, completed);
+  if (!completed || waits != 1 || !slverr)
+    fail($sformatf("APB read in a core reset: completed %0d, waits %0d, pslverr %0d",
+                   completed, waits, slverr));
+  #20.3;
+  release_core(0);
+  repeat (40) @(negedge clk);
+endtask
+
+// An unmapped read whose setup phase is in the first pclk cycle after
+// presetn rises. The synchronizer releases at the second edge after the
+// rise, so the access phase sampled there waits one cycle more than an
+// unmapped access out of reset.
+task automatic do_apb_reset_access();
+  int waits;
+  bit slverr;
+  bit completed;
+  @(negedge pclk);
+  #1.0 presetn = 1'b0;
+  repeat (3) @(negedge pclk);
+  #9.0 presetn = 1'b1;
+  apb_timed_read(A_UNMAPPED, waits, slverr, completed);
+  if (!completed || waits != 2 || !slverr)
+    fail($sformatf("APB read after an APB reset: completed %0d, waits %0d, pslverr %0d",
+                   completed, waits, slverr));
+  repeat (2) @(negedge pclk);
+endtask
+
+// test_mode takes the synchronizers out of the reset path while rst_n is
+// low. The outputs must stay quiet, which check_reset_outputs watches.
+task automatic do_test_mode_reset();
+  assert_core_reset();
+  repeat (8) @(negedge clk);
+  test_mode = 1'b1;
+  repeat (8) @(negedge clk);
+  test_mode = 1'b0;
+  repeat (8) @(negedge clk);
+  #40.1;
+  release_core(0);
+  repeat (40) @(negedge clk);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -347,11 +442,14 @@ endtask
 
 task automatic do_action(input string action, input int argument);
   case (action)
-    "boot":                 do_boot(argument);
-    "core_reset":           do_core_reset(argument);
-    "apb_reset":            do_apb_reset();
-    "apb_write_core_reset": do_apb_write_core_reset(argument);
-    "apb_reset_mid_access": do_apb_reset_mid_access(argument);
+    "boot":                  do_boot(argument);
+    "core_reset":            do_core_reset(argument);
+    "apb_reset":             do_apb_reset();
+    "apb_write_core_reset":  do_apb_write_core_reset(argument);
+    "apb_reset_mid_access":  do_apb_reset_mid_access(argument);
+    "apb_core_reset_access": do_apb_core_reset_access();
+    "apb_reset_access":      do_apb_reset_access();
+    "test_mode_reset":       do_test_mode_reset();
     "sl_credit_overflow": begin
       while (sl_rdat_owed != 0 || sl_rdat_given != CREDITS) @(negedge clk);
       sl_rdat_extra = 1'b1;
@@ -372,6 +470,12 @@ task automatic do_action(input string action, input int argument);
     "stray_crsp": begin
       stray_crsp_id = argument;
       repeat (4) @(negedge clk);
+    end
+    "stray_rdat": begin
+      stray_rdat_id = argument;
+      repeat (4) @(negedge clk);
+      if (stray_rdat_id >= 0) fail($sformatf("stray read beat for id %0d not sent",
+                                            argument));
     end
     "figures": begin
       if (latency_request < 0 || latency_snoop < 0)
@@ -516,6 +620,16 @@ initial begin : script
                         seed, mask);
         if (count != 6) fail("malformed apb line");
         apb_check(write[0], address[11:0], data, err, seed, mask);
+        @(negedge clk);
+      end
+      "apb_nonzero": begin
+        count = $fscanf(fd, "%h", address);
+        apb_keep(address[11:0], 1'b0);
+        @(negedge clk);
+      end
+      "apb_unchanged": begin
+        count = $fscanf(fd, "%h", address);
+        apb_keep(address[11:0], 1'b1);
         @(negedge clk);
       end
       "memory": begin
