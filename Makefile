@@ -35,6 +35,12 @@ include model/model.mk
 
 include flow/flow.mk
 
+# ----------------------------------------------------------------------------
+# Own netlist checks
+# ----------------------------------------------------------------------------
+
+include scripts/netlist_sim.mk
+
 early: $(BUILD)/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(THREADS) --out build/signoff/early
 
