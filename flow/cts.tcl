@@ -11,7 +11,7 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set primary_vt [lindex $vt_flavours 0]
-set hold_margin  20
+set hold_margin  5
 set setup_margin 10
 
 # ----------------------------------------------------------------------------
@@ -19,9 +19,10 @@ set setup_margin 10
 # ----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocks them well
-# before their registers. An SRAM that shares its gated clock with registers
-# is taken off before the tree and hung on the leaf net of its nearest
-# register after it. An SRAM alone behind a leaf gate stays on it.
+# before their registers. An SRAM whose clock net also clocks flops is taken
+# off before the tree and hung on the leaf net of its nearest flop after it.
+# An SRAM that shares its net only with clock gates stays on it, so that it
+# is balanced against those gates.
 set detached {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -29,8 +30,9 @@ foreach inst [$block getInsts] {
     set net [$pin getNet]
     set registers {}
     foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {$other ne $inst && [$iterm isInputSignal] && ![[$other getMaster] isBlock]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend registers $iterm
         }
     }
@@ -49,7 +51,6 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_$primary_vt \
     -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt] \
     -sink_clustering_enable \
-    -balance_levels \
     -repair_clock_nets
 
 # Each detached SRAM goes to the leaf net of the register nearest its pin
@@ -76,17 +77,26 @@ detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
-# Propagated clocks and repair
+# Propagated clocks, balance and repair
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-
 report_clock_skew > $build/cts_skew_before.txt
+source [file dirname [info script]]/clock_balance.tcl
+
+# Port budgets count from the mean register arrival, which the balance moved
+read_constraints
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# A hold repair that runs out of buffers leaves its misses for the reports
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

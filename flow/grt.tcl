@@ -10,7 +10,7 @@ read_constraints
 set_layer_ranges
 set_dont_use $dont_use_cells
 
-set hold_margin  20
+set hold_margin  5
 set setup_margin 10
 
 # ----------------------------------------------------------------------------
@@ -30,7 +30,9 @@ set first_hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

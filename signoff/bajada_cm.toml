@@ -104,6 +104,30 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["sl_req_addr[0]", "sl_req_addr[1]", "sl_req_addr[2]", "sl_req_addr[3]", "sl_req_addr[4]", "sl_req_addr[5]", "sl_req_addr[6]"]
+reason = "offset within the 128-byte line, which the interface ignores"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte offset within a register; every access is a whole 32-bit word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register or region field holds these bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[23]", "apb_prdata[24]", "apb_prdata[26]", "apb_prdata[30]"]
+reason = "reserved in every register and region field, read as zero"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
