@@ -40,6 +40,7 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 
 include scripts/netlist_sim.mk
+include scripts/power.mk
 
 early: $(BUILD)/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(THREADS) --out build/signoff/early
@@ -64,8 +65,22 @@ ci: check-cases test flow-check early check-floorplan
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# Every result from the sources to GDS, then the command and the own scripts.
+# Each step runs even when an earlier one failed, and the target fails at the
+# end if any did.
+SIGNOFF_STEPS = check-sources reset-xcheck scan-shift vt-share \
+  'power-ratio NETLIST=$(BUILD)/final.v ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef'
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.png
+	@failed=""; \
+	mkdir -p build/signoff; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/bajada_cm | tee build/signoff/bajada_cm.txt; \
+	tail -n 1 build/signoff/bajada_cm.txt | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/flow build/signoff

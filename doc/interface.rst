@@ -342,8 +342,11 @@ DONE and LOST are final and train the predictor (section 7).
 After DONE for a READ or READ_EXCL, the fabric sends the line's four beats on
 ``fb_rdat`` with the entry number as ``id``, each under a credit. A beat may
 arrive in the same cycle as the DONE or later, in any beat order. A beat
-whose id is no READ or READ_EXCL entry after its command was sent is dropped,
-its credit is returned, and ``STATUS.RDAT_NO_ENTRY`` is set. The master
+whose id is no READ or READ_EXCL entry that has been granted to the command
+path (ISSUED or DATA) is dropped, its credit is returned, and
+``STATUS.RDAT_NO_ENTRY`` is set. Note that an entry granted while
+``fb_cmd_ready`` is low is already ISSUED, so it accepts beats before its
+command has left. The master
 grants the fabric 128 read-data credits after its reset and returns one on
 ``fb_rdat_credit`` for each beat sent to the slice.
 
@@ -486,7 +489,7 @@ bit  name                    set when
 2    FB_CREDIT_OVERFLOW      a credit on ``fb_wdat_credit`` found 128 held
 3    WDAT_NO_ENTRY           a write beat matched no WRITEBACK
 4    RDAT_NO_ENTRY           a read beat's id was no READ or READ_EXCL entry
-                             after its command was sent
+                             granted to the command path
 5    CRSP_NO_ENTRY           a combined response's id was no entry waiting
                              for one
 ===  ======================  ================================================

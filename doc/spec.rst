@@ -800,6 +800,15 @@ placement and the chains are stitched after placement, so the RTL ties
 ``scan_out`` to 0 and leaves ``scan_in`` unread. Every clock gate, region or
 leaf, has its test enable on ``scan_en`` and is open during shift.
 
+The chains are stitched by location after global placement. Each ``clk``
+chain takes one vertical stripe of the domain's flops, 1,337 each, and runs
+down the stripe's left half and back up its right half, so both ends lie near
+the north pins. Chain 7 holds the 58 ``pclk`` flops. The first stage of each
+data synchronizer shifts straight into its own second stage, so no chain ends
+on it and its output reaches no other flop. The four flops of the two reset
+synchronizers keep their asynchronous reset, have no scan equivalent and stay
+off the chains. In test mode the reset synchronizers are bypassed.
+
 7 Clock gating and power
 ========================
 
@@ -1065,7 +1074,12 @@ fixed power of section 8.
 
 The clock enters at the north centre. The region gates stand near the root,
 and the tree is routed on M5 and M6 with its wire parasitics set for those
-layers.
+layers. The tree builder balances gated branches coarsely, so buffers are
+added ahead of each clock gate whose registers arrive early against the
+median of their clock. An SRAM is taken off the tree before it is built only
+where its clock net also clocks flops, and is then hung on the leaf net of its
+nearest flop. In this design every SRAM shares its net only with clock gates
+and stays on it.
 
 10 Timing constraints
 =====================
@@ -1298,6 +1312,11 @@ run                    covers
                        rate, the queue overrun by 40 updates to one word
 ``+test=errors``       illegal commands, credit overflows, a write beat with
                        no WRITEBACK, a combined response for no entry
+``+test=entries``      requests that fill the 40 entries in order, then in
+                       every entry a lost CLAIM with windows of 0, two
+                       retries and the second backoff, stray read beats to
+                       queued and released reads, and 32 slots of each
+                       buffer reused
 =====================  =======================================================
 
 11.4 Assertions and scripts
@@ -1310,18 +1329,43 @@ their entries, and no read and write of one macro in one cycle. Every
 assertion is qualified with the raw reset pin of its domain (``rst_n`` or
 ``presetn``) and the synchronized reset, so none is checked while the domain
 is in reset. The rule on the first write beat (interface, section 4.3) is not
-asserted at the port. The testbench's slice keeps it. The project's
-own scripts must cover a scan shift through every chain, a short four-state
-reset simulation in which no control output is unknown after reset, the
-floorplan and scan targets in CI (utilization, keep-outs, pin sides, macro
-orientation, chains, routing layers), the SLVT share, and the idle and
-quarter-load power ratios.
+asserted at the port. The testbench's slice keeps it.
+
+The project's own scripts are listed in the following table.
+
+=======================  ======================================================
+script                   checks
+=======================  ======================================================
+``make reset-xcheck``    four-state simulation of the netlist (Icarus) from
+                         unknown registers through the shortest resets; no
+                         control output is unknown in cycles 300 to 399 after
+                         release, and each data output is known while its
+                         valid is high
+``make scan-shift``      chain file against the netlist (clock of each chain,
+                         SI links, every scan flop on one chain), then a random
+                         pattern shifted through every chain with the polarity
+                         traced from the cells
+``make check-floorplan`` placed design against the floorplan and scan targets
+                         (utilization, keep-outs, pin sides, macro orientation,
+                         chains traced port to port, routing layers), in CI
+``make check-sources``   IR feed points of the sign-off configuration against
+                         the floorplan's pads and M9 straps
+``make power-ratio``     idle and quarter-load standard-cell power against full
+                         load (section 7.4)
+``make vt-share``        SLVT share of the standard-cell area
+=======================  ======================================================
+
+Each was seen to fail once on a bad input (``make netsim-selftest`` repeats
+those of the two simulations).
 
 11.5 Coverage and mutants
 -------------------------
 
 From the first landing whose testbench passes, the runs must catch 26 of 30
-mutants drawn over all modules and 14 of 20 in control logic. On the current
-RTL they catch 21 of 30 over all modules, short of the bar, and 17 of 20 in
-control logic. The surviving mutants need directed testbench cases. From RTL freeze
+mutants drawn over all modules and 14 of 20 in control logic. From RTL freeze
 on, all runs together must reach 90% of the RTL's lines and of its branches.
+With ``+test=entries`` and the directed cases added to ``scope`` and
+``resets``, the runs catch 29 of 30 mutants and 20 of 20 in control logic,
+and cover 100% of the lines (1,061) and of the branches (455). The one
+survivor holds an entry's term of a group enable at 1, which keeps that
+group's clock running and changes no output.
