@@ -15,7 +15,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 cases:
 	python3 model/refmodel.py

@@ -8,6 +8,7 @@ open_stage grt
 set ::clock_tree_built 1
 read_constraints
 set_layer_ranges
+set_routing_layers -clock M4-M7
 
 if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
