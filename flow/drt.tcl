@@ -19,8 +19,6 @@ if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 detailed_route \
     -output_drc $build/drt_violations.rpt \
     -output_maze $build/drt_maze.log \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -drc_report_iter_step 5 \
     -verbose 1
 

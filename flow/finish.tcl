@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/open.tcl
 
-open_stage route
+open_stage $::env(FLOW_FINISH_FROM)
 set ::clock_tree_built 1
 read_constraints
 set_layer_ranges

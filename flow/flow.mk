@@ -11,6 +11,7 @@ FLOW_SYNTH_VT ?= L R SL
 FLOW_CG_MIN   ?= 4
 FLOW_DENSITY  ?= 0.62
 FLOW_ROUTABILITY ?= 1
+FLOW_ECO      ?= 0
 
 FLOW_SDC_FILE := constraints/bajada_cm.func.sdc
 FLOW_SDC       = $(if $(wildcard $(FLOW_SDC_FILE)),$(FLOW_SDC_FILE),$(BUILD)/interim.sdc)
@@ -26,7 +27,7 @@ FLOW_TIME    = /usr/bin/time -f '%e s, %M kB' -o
 FLOW_ENV     = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_ROUTABILITY=$(FLOW_ROUTABILITY) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(FLOW_TOP)
 FLOW_ROAD    = env $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts grt route final flow-check flow-check-selftest flow-clean
+.PHONY: synth floorplan place cts grt route eco final flow-check flow-check-selftest flow-clean
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -34,6 +35,7 @@ place:     $(BUILD)/place.odb $(BUILD)/place.png
 cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 
 $(BUILD):
@@ -90,7 +92,11 @@ $(eval $(call flow_stamp,place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/place.tcl))
 $(eval $(call flow_stamp,cts,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/cts.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stamp,grt,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/grt.tcl))
 $(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl))
-$(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl))
+$(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl))
+$(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
+
+# The final database comes from the ECO stage when FLOW_ECO is 1
+FLOW_FINISH_FROM = $(if $(filter 1,$(FLOW_ECO)),eco,route)
 
 # An OpenROAD stage: the log keeps the tool's messages, the console its errors
 define flow_road
@@ -139,8 +145,12 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.inputs
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/drt.inputs
 	$(call flow_road,drt)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/finish.inputs
-	$(call flow_road,finish)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
+	$(call flow_road,eco)
+	@cat $(BUILD)/eco_summary.txt
+
+$(BUILD)/final.odb: $(BUILD)/$(FLOW_FINISH_FROM).odb $(BUILD)/finish.inputs
+	FLOW_FINISH_FROM=$(FLOW_FINISH_FROM) $(call flow_road,finish)
 	@cat $(BUILD)/final_summary.txt
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py

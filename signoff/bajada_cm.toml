@@ -5,6 +5,9 @@
 include = "signoff/bajada_cm.limits.toml"
 design  = "design.json"
 
+# Flat 60,000-cell block: every tool gets twice its default time
+patience = 2
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"

@@ -8,7 +8,10 @@ eight SRAM macros. The flow is a small set of Tcl scripts on Yosys and
 OpenROAD, driven by make through `flow/flow.mk`, which the project Makefile
 includes. Every stage saves a netlist or a database in the build folder
 (`BUILD`, by default `build/flow`) and runs on at most `THREADS` threads
-(default 8, pinned so that runs repeat).
+(default 8, pinned so that runs repeat). A stage reruns when the content of
+its scripts, sources or settings changes, not their dates: each stage keeps a
+stamp file (`STAGE.inputs`) of their checksums, rewritten only when they
+differ, so a fresh checkout over an earlier build folder reruns nothing.
 
 The stages and their results are listed in the table below.
 
@@ -16,8 +19,13 @@ The stages and their results are listed in the table below.
 |---|---|---|---|
 | `synth` | Yosys | `synth.tcl` | `synth.v`, `synth_stat.txt` |
 | `floorplan` | OpenROAD | `floorplan.tcl`, `macros.tcl`, `pins.tcl`, `pdn.tcl` | `floorplan.odb`, `floorplan.txt`, `bumps.txt` |
-| (global placement) | OpenROAD | `global_place.tcl`, `scan_swap.tcl` | `global_place.odb`, `global_place_summary.txt` |
+| (global placement) | OpenROAD | `global_place.tcl`, `scan_swap.tcl`, `region_gates.tcl`, `scan_stitch.tcl` | `global_place.odb`, `global_place_summary.txt`, `scan_chains.txt` |
 | `place` | OpenROAD, KLayout | `place.tcl`, `picture.py` | `place.odb`, `place_summary.txt`, `place.png` |
+| `cts` | OpenROAD | `cts.tcl`, `clock_balance.tcl` | `cts.odb`, `cts_summary.txt`, skew and latency reports |
+| `grt` | OpenROAD | `grt.tcl` | `grt.odb`, `grt_summary.txt`, congestion reports |
+| `route` | OpenROAD | `drt.tcl` | `route.odb`, `drt_violations.rpt` |
+| `eco` | OpenROAD | `eco.tcl` | `eco.odb`, `eco_summary.txt` |
+| `final` | OpenROAD, KLayout | `finish.tcl`, `gds.py`, `layout_picture.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png`, `final_summary.txt` |
 | `flow-check` | OpenROAD | `check.tcl` | `check_floorplan.txt`, `check_global_place.txt` |
 | `flow-check-selftest` | OpenROAD | `check.tcl`, `check_faults.tcl` | one report for each fault |
 
@@ -178,7 +186,23 @@ net, with about 9,500 loads, gets a port buffer and a buffer tree like any
 other net, and shift paths can be repaired later. The checks read the SDC
 as written.
 
-### 5.2 Steps and timing
+### 5.2 Region gates and scan chains
+
+Before global placement, the 14 region clock gates are placed in a cluster
+just inside the core below the `clk` pin, off the macros, and held there
+(`region_gates.tcl`). Detailed placement later only legalizes them.
+
+After global placement, `scan_stitch.tcl` stitches the chains by location.
+Each flop's clock is traced back through gates and buffers to its port.
+The seven `clk` chains take vertical stripes of equal flop count and run
+down the left half of a stripe and back up its right half, so that both ends
+lie near the north pins. Chain 7 holds the `pclk` flops. A synchronizer's
+first stage shifts straight into its own second stage. A port buffer is
+added behind each `scan_in` and ahead of each `scan_out`, the tie cells that
+held `scan_out` low and SI low are removed, and the order is written to
+`scan_chains.txt`.
+
+### 5.3 Steps and timing
 
 Global placement is timing driven and routability driven at a target
 density of 0.62. `repair_design` then fixes slew, capacitance and fanout,
@@ -195,9 +219,52 @@ the uncertainty that apply are listed below.
 | Setup uncertainty | | 35 ps |
 
 Wire parasitics are estimated from placement with the platform's layer
-values.
+values, and clock wires with M5's (`set_wire_rc -clock -layer M5`), not the
+platform's 51 ohm/um.
 
-## 6. Checks
+## 6. Clock tree, routing and finish
+
+### 6.1 Clock tree
+
+`cts.tcl` builds the tree with a BUFx12 root, BUFx4 to BUFx12 in the tree
+and sink clustering, all in the first flavour (LVT). An SRAM whose clock net
+also clocks flops would be taken off before the tree and hung on its nearest
+flop's leaf net afterwards. Here every SRAM shares its net only with clock
+gates, so all stay on their nets.
+
+The tree builder balances gated branches coarsely. `clock_balance.tcl`
+reads the median register arrival of each clock and adds BUFx2 cells ahead
+of each clock gate whose sinks arrive more than 15 ps early, region gates
+first and then the leaf gates below them. The delay of one buffer is
+measured on the first gate that gets one.
+
+The SDC is then read again with `::clock_tree_built` set, so the clocks are
+propagated and the port delays count from the new mean arrival. Setup is
+repaired with a 10 ps margin and hold with a 5 ps margin at both corners in
+one session. A hold repair that runs out of buffers is reported, and the
+stage goes on.
+
+### 6.2 Routing
+
+`grt.tcl` routes with signals on M2 to M7 and clocks on M4 to M7, with 15%
+of each layer held back. Holding the clock to M5 and M6 did not converge:
+every leaf stacks vias through the M5 straps. Timing is then repaired on
+the global-route parasitics and routed again incrementally. `drt.tcl` runs
+the detailed router and places decap and filler cells.
+
+### 6.3 ECO and finish
+
+`eco.tcl` extracts the routed wires (OpenRCX with the platform's rules),
+repairs setup and hold on those parasitics with only sizing and new
+buffers, moves only the new and resized cells, removes the wires of every
+net that touches one, and routes them again. `finish.tcl` extracts again,
+writes `final.spef`, `final.odb`, `final.def`, `final.v` and the reports.
+`gds.py` streams the DEF out with the kit's cell layouts through KLayout,
+with the LEFs given by full path because the kit's technology file names
+them relative to the DEF. The SRAMs have no layout in the kit and keep their
+LEF abstract. `layout_picture.py` renders `final.png`.
+
+## 7. Checks
 
 `flow-check` runs synthesis, the floorplan and global placement, then the
 checks below in two OpenROAD sessions. Any failure, a missing file or a
@@ -218,7 +285,7 @@ port that does not exist, a new output port without a delay, a macro moved 1
 nm off the site grid, a macro moved outside the core, a cell with its VDD
 pin disconnected, and a VSS shape connected to nothing.
 
-## 7. Run time
+## 8. Run time
 
 The run times of the latest run on 8 threads are listed below.
 
@@ -235,7 +302,7 @@ Global placement takes most of its time in the routability passes, which
 end at a congestion of 1.05 to 1.2 without reaching the placer's target.
 `FLOW_ROUTABILITY=0` skips them for quick experiments.
 
-## 8. Results
+## 9. Results
 
 The latest run on the project RTL gave the figures below.
 
@@ -259,7 +326,7 @@ The worst path runs from `u_fabric_port.crsp_id[4]` through the ID compare
 of the tracker entries to `u_tracker.g_entry[23].u_entry.count[5]`, 24 cells
 and 1.23 ns.
 
-## 9. Open items
+## 10. Open items
 
 The following were not done in this flow or were not checked by it.
 
