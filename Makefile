@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/bajada_cm.toml
 THREADS ?= 8
 
-.PHONY: all ci test cases check-cases early check-floorplan check-sources signoff clean
+.PHONY: all ci test cases check-cases early check-floorplan check-sources reset-xcheck-synth signoff clean
 
 all: place
 
@@ -42,6 +42,10 @@ include flow/flow.mk
 include scripts/netlist_sim.mk
 include scripts/power.mk
 
+# The four-state reset simulation on the synthesized netlist, for CI
+reset-xcheck-synth: $(BUILD)/synth.v
+	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(BUILD)/synth.v
+
 early: $(BUILD)/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(THREADS) --out build/signoff/early
 
@@ -59,7 +63,7 @@ check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-cases test flow-check early check-floorplan
+ci: check-cases test flow-check early check-floorplan reset-xcheck-synth
 
 # ----------------------------------------------------------------------------
 # Sign-off

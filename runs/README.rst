@@ -8,16 +8,21 @@ Bajada-cm: runs
 
 Each row below is one run of the flow that decided something. Figures are
 from the run's own reports in its build folder. Slack is the slow corner
-(SS, 5% OCV, 10% on the SRAM macros, 35 ps setup uncertainty) with ideal
-clocks, since no clock tree is built yet. Every run used 8 threads.
+(SS, 5% OCV, 10% on the SRAM macros, 35 ps setup uncertainty), with ideal
+clocks up to placement and propagated clocks after the tree. Hold is the
+worse of the slow and fast corners. Every run used 8 threads.
 
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
-run    RTL                     stage reached  WNS (ps)  TNS (ps)  hold     GPL tiles   DRC      std-cell area
-                                                                           overflowed
+run    RTL                     stage reached  WNS (ps)  TNS (ps)  hold     overflow    DRC      std-cell area
+                                                                           (GPL tiles
+                                                                           or GRT)
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 R1     first round, 5e90003    placement      -76.3     -3,893    not run  not read    not run  9,260 um2
 R2     first round, 5e90003    placement      -67.6     -3,634    not run  1.45%       not run  9,034 um2
 R3     second round, d2d5256   placement      -36.2     -851      not run  1.25%       not run  8,152 um2
+R4     second round, d2d5256   placement      -63.2     -4,554    not run  1.09%       not run  8,360 um2
+R5     second round, d2d5256   clock tree     15.2      0         1.9      1.09%       not run  9,590 um2
+R5     second round, d2d5256   global route   -10.4     -10.4     -5.8     0 (GRT)     not run  9,623 um2
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 
 The records of the runs are in the files beside this one.
