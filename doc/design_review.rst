@@ -148,9 +148,9 @@ listed in the following table.
      - Groups of four, buffer regions clocked only while a beat moves, waits
        in the hold or is read, and gates on the intake stages and on the age
        bits with their entries (7.1, 7.3).
-     - Power-ratio script on the quarter-load run, against 40% of full
-       load. The script does not exist yet, and no routed power has been
-       measured.
+     - ``make power-ratio`` on the quarter-load run, against 40% of full
+       load. Estimates without a clock tree: 36.8% on the placed netlist,
+       40.2% on the synthesized one. No routed power has been measured.
    * - R10
      - With VDD and VSS bumps alternating at 50 um, each bump of a rail
        feeds 5,000 um2. At about 0.74 W/mm2, one feed point a bump gives a
@@ -159,7 +159,8 @@ listed in the following table.
      - A 20 um pad is taken for each bump, an M9 strap of its own rail runs
        under each pad, and sign-off takes feed points spread over those
        straps (9.4).
-     - Sign-off ir on the routed database. Not yet run.
+     - Sign-off ir on the routed database, fed at 120 points on the straps
+       under the 15 pads (``make check-sources``). Not yet run.
    * - R11
      - The write data goes to both macros of a buffer and their outputs meet
        in a multiplexer, so about 512 wires run beside the stack, with about
@@ -168,7 +169,8 @@ listed in the following table.
      - medium
      - The channel on a buffer's pin side is at least 20 um wide (9.3).
      - CI floorplan check, and global-route overflow at the buffer channels.
-       The check exists, and no result of either is recorded yet.
+       The first global route had no overflow on any layer, the channels
+       included (runs/ record R5).
    * - R12
      - Tracker group 3 is gated after its entries are released, and then
        ``rst_n`` is asserted. The resets are synchronous, so the group's
@@ -179,7 +181,9 @@ listed in the following table.
      - Every clock gate of a domain is open while the domain is in reset
        (6.2).
      - ``+test=resets`` with a core reset in mid-traffic passes. The
-       four-state reset simulation does not exist yet.
+       four-state reset simulation (``make reset-xcheck``) passes on the
+       synthesized netlist and fails with tracker group 0's gate enable tied
+       low.
    * - S1
      - Slices A and B share line X and both send CLAIM. A is ordered first,
        retries B, kills B's copy and then modifies X. After A's window, B's

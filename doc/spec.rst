@@ -987,9 +987,22 @@ corrected to the 58,215 cells of that run, which stay below the ceiling of
 
 The second-round RTL (second round, runs/ record R3) synthesizes to 55,180
 cells, with 9,421 flops and 135 clock gates. The same rule then gives a core
-138.2 um wide and 222.5 um tall. The outline is fixed at RTL freeze, which
-has not been declared yet.
-Placed, it reaches a slow-corner setup WNS of -36.2 ps with ideal clocks.
+138.2 um wide and 222.5 um tall. Placed, it reaches a slow-corner setup WNS
+of -36.2 ps with ideal clocks.
+
+The RTL is frozen at that second round. The outline of the frozen design,
+measured on the database of the first pass to routing (runs/ record R5), is
+given in the following table.
+
+=================  =======================  ===========
+item               size (um)                area (um2)
+=================  =======================  ===========
+die                142.56 x 226.80          32,332
+core               138.24 x 222.48          30,756
+=================  =======================  ===========
+
+After the tree and global routing the standard cells take 9,623 um2, and
+the cells, taps and macros together fill about 61% of the core.
 
 9.2 Pins
 --------

@@ -11,41 +11,64 @@ registers in `doc/interface.rst`, and the review table in
 
 ![placed bajada_cm](runs/place.png)
 
-The design is **not signed off**. Scan stitching, the clock tree, routing and
-the whole `signoff run` have not been done yet.
+The design is **not signed off**. The flow now runs to GDS, but the first
+detailed routing had not finished when this commit was made, so no whole
+`signoff run` of the routed design exists yet (runs/ record R5).
+
+The block is flat: it has no hardened partition, so flat timing across a
+hierarchy has nothing to judge and no own script stands in for it.
+
+## RTL freeze
+
+The RTL is frozen at the RTL of commit `d2d5256`, unchanged since. The
+runs since then called for no RTL change: setup and hold repair after the
+clock tree closed every path at both corners (runs/ record R5). From here
+on an RTL change needs a reason from a report, a review or a failing test.
+The outline measured in the run of record R5 is a die of 142.56 x 226.80 um
+and a core of 138.24 x 222.48 um (30,756 um2), with eight SRAM macros.
 
 ## Targets and results
 
 The table gives each target against the latest measured figure, with the run
-that measured it. Figures come from commit `d2d5256` unless the row says
-otherwise.
+that measured it. Bench, coverage and mutant figures come from commit
+`2bb56cd`, flow figures from the runs named.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained requests per 1,000 cycles | at least 500 | 500.0 (the bench offers exactly 500) | bench `+test=workload`, `make test` |
 | request to broadcast, uncontended | at most 6 cycles | 5 | bench `+test=latency` |
 | snoop to partial response | at most 5 cycles | 2 | bench `+test=latency` |
-| bench runs passing | 11 of 11 | 11 of 11 | `make test` |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,180 | runs/ record R3, `make synth` |
-| placed setup WNS, slow corner, ideal clocks | no worse than -62 ps | -36.2 ps (TNS -851 ps) | runs/ record R3, `make place` |
-| utilization after placement | 56% at the start | 56.4% | runs/ record R3 |
-| SLVT share of cells | at most 28% | 5.8% after placement (no own script yet) | runs/ record R3 |
-| mutants caught | 26 of 30 and 14 of 20 | 21 of 30 and 17 of 20 | `make test`, listed in signoff/pending |
-| idle and quarter-load power ratios | at most 15% and 40% | not measured | none yet |
+| bench runs passing | 12 of 12 | 12 of 12 | `make test` |
+| line and branch coverage | at least 90% each | 100% (1,061 lines), 100% (455 branches) | `make test` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `make test` |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,180 | runs/ record R3 |
+| scan chains | by domain, no synchronizer end | 7 x 1,337 (`clk`) and 58 (`pclk`), 4 reset-synchronizer flops off the chains | runs/ record R4, `make check-floorplan` |
+| setup and hold, slow and fast corners | no negative slack | after global routing: setup -10.4 ps (one endpoint), hold -5.8 ps slow, -2.4 ps fast; extracted figures not measured | runs/ record R5 |
+| global-route overflow | none | none on any layer | runs/ record R5 |
+| SLVT share of standard-cell area | at most 28% | 4.0% after placement | `make vt-share` on the placed database |
+| idle and quarter-load power ratios | at most 15% and 40% | estimates without a clock tree or routing: 10.4% and 36.8% on the placed netlist, 14.5% and 40.2% on the synthesized one | `make power-ratio` |
 | static IR drop at full-load power | at most 2.4% | not measured | none yet |
 
 ## Use
 
-The tools are the machine's: Yosys, OpenROAD, Verilator, KLayout's Python
-module, and the sign-off command **`signoff`**, which the project needs and
-which is its sign-off. Only `SIGNOFF PASS` from it is signed off.
+The tools are the machine's: Yosys, OpenROAD, Verilator, Icarus Verilog,
+KLayout's Python module, and the sign-off command **`signoff`**, which the
+project needs and which is its sign-off. Only `SIGNOFF PASS` from it is
+signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `check-cases test flow-check early check-floorplan` |
-| `make test` | `signoff run --only lock,design,bench,mutants` on the RTL |
+| `make ci` | the test command: `check-cases test flow-check early check-floorplan reset-xcheck-synth` |
+| `make test` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
 | `make check-cases` | regenerates the reference model's cases and compares them with `tests/cases/` |
-| `make synth floorplan place` | the flow, each stage saving its result in `build/flow/` |
+| `make synth floorplan place cts grt route final` | the flow, each stage saving its result in `build/flow/`; `final` gives `final.odb`, `final.v`, `final.spef` and `final.gds` |
+| `make signoff` | every result from the sources to GDS, the whole `signoff run`, then the own scripts below; fails unless all pass |
+| `make reset-xcheck`, `make reset-xcheck-synth` | four-state reset simulation (Icarus) of the final or the synthesized netlist |
+| `make scan-shift` | shift through every chain of the final netlist, against `scan_chains.txt` |
+| `make power-ratio NETLIST=... ODB=... SPEF=...` | idle and quarter-load standard-cell power against full load |
+| `make vt-share` | SLVT share of the final database |
+| `make check-sources` | the IR feed points of the sign-off configuration against the floorplan |
+| `make netsim-selftest` | the two simulations on bad netlists and chain files, each of which must fail |
 | `make flow-check` | synthesis through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
@@ -57,26 +80,45 @@ which is its sign-off. Only `SIGNOFF PASS` from it is signed off.
 
 Closed: the interface and specification documents, the review table, the
 two protocol models (`make model`), the reference model and its generated
-cases, the RTL of every unit at 40 entries, the bench with all eleven runs
-passing, the constraints for the `func` and `shift` modes, and the flow
-through detailed placement with its CI checks (placed WNS -36.2 ps against
-the -62 ps target).
+cases, the RTL of every unit at 40 entries (frozen), the bench with all
+twelve runs passing, coverage (100% of lines and branches) and mutants (29
+of 30, 20 of 20), the constraints for the `func` and `shift` modes, scan
+chains stitched by domain and location, the four-state reset simulation and
+the scan shift simulation (each seen to fail on a bad netlist), the clock
+tree with the gated branches balanced, global routing with no overflow, and
+the flow scripts from detailed routing to GDS. Sign-off checks `size`,
+`structure`, `equiv`, `rtl` and `crossings` pass on the stitched placed
+netlist (a scratch configuration on the placed database, not a whole run).
 
 Open:
 
-- Mutants: 21 of 30 caught against a bar of 26 (signoff/pending lists the
-  survivors' kinds); they need directed bench cases. Coverage is not in CI
-  yet.
+- The first detailed routing had not finished at this commit (29,000
+  violations open at 70% of its first iteration). No routed database, GDS,
+  extracted timing, IR drop or whole `signoff run` in `func` and `shift`
+  exists yet, so signoff/pending lists no misses of its own yet.
+- The ECO stage (`flow/eco.tcl`) is written but has never run, so the flow
+  finishes from the routed database (`FLOW_ECO=0`).
+- The clock tree inserts about 600 ps, and 10,079 hold buffers were needed,
+  most on SI pins where a chain crosses between branches and on inputs
+  whose hold counts the 5% derates on that insertion. The intake's port
+  registers sit 36 ps after the mean arrival, near the sign-off bar.
+- The spec asks for the clock trunk on M5 and M6. The tree's wire
+  parasitics are set for M5, but the clock routes on M4 to M7, because M5
+  and M6 alone did not route (runs/ record R5).
+- The power ratios are estimates without a clock tree; the synthesized
+  netlist's quarter-load ratio (40.2%) misses the 40% bar.
 - The bench's workload offers exactly one request every two cycles, so its
   500.0 shows that the master keeps up but not its margin.
 - The three-cycle write-data rule of the interface, section 4.3, has no RTL
   assertion at the port; the bench's slice keeps the rule.
-- Scan stitching, the clock tree, routing, GDS and a whole `signoff run` in
-  both modes have not been done.
-- The power-ratio, SLVT, scan-shift and four-state reset scripts do not
-  exist yet.
 - The pipeline Murphi model still chooses the entry in intake cycle 1 and
   keeps collision vectors; the RTL chooses in cycle 2 and keeps a wait
   pointer, so the stalled intake is checked by the bench alone.
+- One mutant survives (an entry's term of a group clock enable held at 1),
+  which changes power only.
+- `duplicates` lists the credit-grant sequencer and the lowest-first picker
+  as repeated RTL, and the filler step shared by `drt.tcl` and `eco.tcl`.
+- CI takes about 35 minutes, over the 20-minute aim; global placement is a
+  third of it.
 - `doc/design_review.rst` lists each finding with what covers it and what
   does not.
