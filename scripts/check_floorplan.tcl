@@ -13,9 +13,10 @@ set checks 0
 
 proc um {value} { expr {double($value) / $::dbu} }
 
-# Follows a net back through repair buffers to the scan_en port
+# Follows a net back through repair buffers to the scan_en port. Slew repair
+# strings the enable's buffers in chains of over a hundred.
 proc reaches_scan_enable {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 4096} {incr depth} {
         if {$net eq "NULL"} { return 0 }
         if {[$net getName] eq "scan_en"} { return 1 }
         foreach bterm [$net getBTerms] {
