@@ -65,10 +65,35 @@ Detailed routing
 ================
 
 Detailed routing started from this database at 8 threads. Its first
-iteration passed 70% of the die after 49 minutes with 28,458 violations
-open and 21.9 GB of memory, slowing in the last regions. The run was still
-in that iteration when this record was written, so no routed database, GDS
+iteration took 89.5 minutes (11.6 hours of CPU, 27.0 GB at peak) and ended
+with 58,273 violations::
+
+    Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl       0      0      0      0   1158      0    882      0
+    EOL             0   3426      0   1523      0    657      0    151
+    Metal Spacing  82   1695      0   4395      0    990      0    577
+    Short           0   5854    332   3181     59   1128     88    799
+    eolKeepOut      0  16992      0   4817      0   3285      0    771
+
+Its second iteration ran at about 40 minutes a pass, so the router could
+not converge in the time left, and it was stopped. No routed database, GDS
 or sign-off run of the routed design exists from this pass.
+
+Diagnosis. Two thirds of the violations are on M2 and M3, the pin-access
+layers, where global routing had only 15% of each layer held back, and the
+cell rows carry 10,079 hold buffers on top of the logic. About 5,600 of
+those buffers sit on SI pins, because a chain stitched by location crosses
+between leaf clock nets at almost every other flop (6,272 crossings).
+
+Fixes for the next pass, both in the committed flow:
+
+* ``flow/scan_order.tcl`` reorders each chain leaf net by leaf net after
+  the tree, keeping its flops and synchronizer pairs. On the repaired tree
+  of this pass it cut the crossings from 6,272 to 1,599 and left 5,569 SI
+  hold buffers without a load, which it removes. ``make check-floorplan``
+  passes on the reordered database (eight chains port to port, every scan
+  flop on one chain).
+* Global routing holds back more of M2 and M3.
 
 Not run
 =======

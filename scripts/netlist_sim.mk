@@ -24,7 +24,7 @@ reset-xcheck: $(NETSIM_RESET_DEPS)
 	$(NETSIM_RESET) --netlist $(NETLIST) --out $(NETSIM_BUILD)/reset_xcheck
 
 scan-shift: NETLIST ?= build/flow/final.v
-scan-shift: CHAINS  ?= build/flow/scan_chains.txt
+scan-shift: CHAINS  ?= build/flow/scan_chains_ordered.txt
 scan-shift: $(NETSIM_SCAN_DEPS)
 	$(NETSIM_SCAN) --netlist $(NETLIST) --chains $(CHAINS) --out $(NETSIM_BUILD)/scan_shift
 
