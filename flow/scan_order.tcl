@@ -23,21 +23,22 @@ proc load_chains {path} {
 
 proc si_driver_net {inst} { [$inst findITerm SI] getNet }
 
-# Buffers left with no load after the rewiring go, repeatedly
+# Buffers left with no load after the rewiring go, repeatedly. They are
+# removed through the resizer, which keeps the timing graph in step.
 proc remove_idle_buffers {} {
     set removed 0
-    set again 1
-    while {$again} {
-        set again 0
+    while {1} {
+        set names {}
         foreach inst [$::block getInsts] {
             if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
-            odb::dbInst_destroy $inst
-            if {$out ne "NULL"} { odb::dbNet_destroy $out }
-            incr removed
-            set again 1
+            lappend names [$inst getName]
         }
+        # remove_buffers with no names strips every buffer, the tree too
+        if {![llength $names]} break
+        remove_buffers {*}$names
+        incr removed [llength $names]
     }
     return $removed
 }
