@@ -12,8 +12,11 @@ registers in `doc/interface.rst`, and the review table in
 ![placed bajada_cm](runs/place.png)
 
 The design is **not signed off**. The flow now runs to GDS, but the first
-detailed routing had not finished when this commit was made, so no whole
-`signoff run` of the routed design exists yet (runs/ record R5).
+detailed routing left 58,273 violations after its first pass and was
+stopped, so no routed database, GDS or whole `signoff run` of the routed
+design exists yet (runs/ record R5). The second pass, with chains reordered
+by leaf clock net and more of M2 and M3 held back, was started from the
+clock tree at commit `b18eae1`.
 
 The block is flat: it has no hardened partition, so flat timing across a
 hierarchy has nothing to judge and no own script stands in for it.
@@ -92,16 +95,20 @@ netlist (a scratch configuration on the placed database, not a whole run).
 
 Open:
 
-- The first detailed routing had not finished at this commit (29,000
-  violations open at 70% of its first iteration). No routed database, GDS,
-  extracted timing, IR drop or whole `signoff run` in `func` and `shift`
-  exists yet, so signoff/pending lists no misses of its own yet.
+- The first detailed routing left 58,273 violations after one pass of
+  89.5 minutes, two thirds of them on M2 and M3, and was stopped. No routed
+  database, GDS, extracted timing, IR drop or whole `signoff run` in
+  `func` and `shift` exists yet, so signoff/pending lists no misses of its
+  own yet.
 - The ECO stage (`flow/eco.tcl`) is written but has never run, so the flow
   finishes from the routed database (`FLOW_ECO=0`).
-- The clock tree inserts about 600 ps, and 10,079 hold buffers were needed,
-  most on SI pins where a chain crosses between branches and on inputs
-  whose hold counts the 5% derates on that insertion. The intake's port
-  registers sit 36 ps after the mean arrival, near the sign-off bar.
+- The clock tree inserts about 600 ps, and the first pass needed 10,079
+  hold buffers, most on SI pins where a chain crosses between branches and
+  on inputs whose hold counts the 5% derates on that insertion. The chains
+  are now reordered by leaf clock net after the tree (6,272 crossings down
+  to 1,599), which has not yet been through hold repair and routing. The
+  intake's port registers sit 36 ps after the mean arrival, near the
+  sign-off bar.
 - The spec asks for the clock trunk on M5 and M6. The tree's wire
   parasitics are set for M5, but the clock routes on M4 to M7, because M5
   and M6 alone did not route (runs/ record R5).
@@ -118,7 +125,8 @@ Open:
   which changes power only.
 - `duplicates` lists the credit-grant sequencer and the lowest-first picker
   as repeated RTL, and the filler step shared by `drt.tcl` and `eco.tcl`.
-- CI takes about 35 minutes, over the 20-minute aim; global placement is a
-  third of it.
+- CI takes about 35 minutes (a dry run on a fresh clone of `a821d98`
+  reached its last step after 33 minutes), over the 20-minute aim; global
+  placement is a third of it.
 - `doc/design_review.rst` lists each finding with what covers it and what
   does not.
