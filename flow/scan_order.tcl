@@ -23,24 +23,17 @@ proc load_chains {path} {
 
 proc si_driver_net {inst} { [$inst findITerm SI] getNet }
 
-# Buffers left with no load after the rewiring go, repeatedly. They are
-# removed through the resizer, which keeps the timing graph in step.
-proc remove_idle_buffers {} {
-    set removed 0
-    while {1} {
-        set names {}
-        foreach inst [$::block getInsts] {
-            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
-            lappend names [$inst getName]
-        }
-        # remove_buffers with no names strips every buffer, the tree too
-        if {![llength $names]} break
-        remove_buffers {*}$names
-        incr removed [llength $names]
+# Buffers left with no load after the rewiring stay in place. Destroying
+# them in the database leaves the timing graph stale (repair_design then
+# crashes), and remove_buffers stops with EST-0104 after the clock balance.
+proc idle_buffers {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || ([llength [$out getITerms]] <= 1 && ![llength [$out getBTerms]])} { incr count }
     }
-    return $removed
+    return $count
 }
 
 set old_chains [load_chains $build/scan_chains.txt]
@@ -124,4 +117,4 @@ dict for {chain positions} $old_chains {
     }
 }
 close $report
-puts "scan order: leaf-net crossings $crossings_before before, $crossings_after after, [remove_idle_buffers] idle buffers removed"
+puts "scan order: leaf-net crossings $crossings_before before, $crossings_after after, [idle_buffers] buffers left without a load"

@@ -90,9 +90,12 @@ Fixes for the next pass, both in the committed flow:
 * ``flow/scan_order.tcl`` reorders each chain leaf net by leaf net after
   the tree, keeping its flops and synchronizer pairs. On the repaired tree
   of this pass it cut the crossings from 6,272 to 1,599 and left 5,569 SI
-  hold buffers without a load, which it removes. ``make check-floorplan``
-  passes on the reordered database (eight chains port to port, every scan
-  flop on one chain).
+  hold buffers without a load. ``make check-floorplan`` passes on the
+  reordered database (eight chains port to port, every scan flop on one
+  chain). In the flow it runs before hold repair, so only the place stage's
+  repair buffers on SI nets are left without a load. They stay in place:
+  destroying them in the database made ``repair_design`` crash (signal 11),
+  and ``remove_buffers`` stopped with EST-0104 after the clock balance.
 * Global routing holds back more of M2 and M3.
 
 Not run
