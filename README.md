@@ -16,7 +16,7 @@ detailed routing left 58,273 violations after its first pass and was
 stopped, so no routed database, GDS or whole `signoff run` of the routed
 design exists yet (runs/ record R5). The second pass, with chains reordered
 by leaf clock net and more of M2 and M3 held back, was started from the
-clock tree at commit `b18eae1`.
+clock tree at commit `f3b32aa`.
 
 The block is flat: it has no hardened partition, so flat timing across a
 hierarchy has nothing to judge and no own script stands in for it.
