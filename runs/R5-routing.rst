@@ -2,9 +2,9 @@
 .. runs/R5-routing.rst    clock tree, global routing and detailed routing
 .. ===========================================================================
 
-=====================================
+======================================
 R5: clock tree and routing, first pass
-=====================================
+======================================
 
 Commits 1b0d4ca to b3ee64c, RTL of d2d5256, 8 threads. Figures are from the
 stage summaries in ``build/flow`` (slow corner SS and fast corner FF in one
@@ -18,16 +18,16 @@ The balanced tree of record R4 was repaired at both corners in one session::
     clock balance buffers: 18 of 25.6 ps
     [INFO RSZ-0032] Inserted 10079 hold buffers.
 
-=====================  ========  ========  ========  ========
-stage                  slow      slow      slow      fast
-                       setup     setup     hold      hold
-                       WNS (ps)  TNS (ps)  WNS (ps)  WNS (ps)
-=====================  ========  ========  ========  ========
-placement (ideal)      -63.2     -4,554    not run   not run
-clock tree, repaired   15.2      0         4.3       1.9
-global route, first    -52.6     not read  not read  -11.9
-global route, repaired -10.4     -10.4     -5.8      -2.4
-=====================  ========  ========  ========  ========
+========================  ========  ========  ========  ========
+stage                     slow      slow      slow      fast
+                          setup     setup     hold      hold
+                          WNS (ps)  TNS (ps)  WNS (ps)  WNS (ps)
+========================  ========  ========  ========  ========
+placement (ideal)         -63.2     -4,554    not run   not run
+clock tree, repaired      15.2      0         4.3       1.9
+global route, first       -52.6     not read  not read  -11.9
+global route, repaired    -10.4     -10.4     -5.8      -2.4
+========================  ========  ========  ========  ========
 
 Setup repair after the tree also cleared the worst path of the tree stage,
 the enable of predictor bank gate 1 (-235 ps before repair), which the

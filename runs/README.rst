@@ -23,6 +23,11 @@ R3     second round, d2d5256   placement      -36.2     -851      not run  1.25%
 R4     second round, d2d5256   placement      -63.2     -4,554    not run  1.09%       not run  8,360 um2
 R5     second round, d2d5256   clock tree     15.2      0         1.9      1.09%       not run  9,590 um2
 R5     second round, d2d5256   global route   -10.4     -10.4     -5.8     0 (GRT)     not run  9,623 um2
+R5     second round, d2d5256   detail route   not read  not read  not run  0 (GRT)     58,273   9,623 um2
+R6     second round, d2d5256   clock tree     14.0      0         -31.1    1.09%       not run  9,276 um2
+R6     second round, d2d5256   global route   -20.5     -31.4     -4.7     0 (GRT)     not run  9,311 um2
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 
-The records of the runs are in the files beside this one.
+The detailed-route row of R5 is its first pass, after which it was stopped
+(runs/ record R5). The records of the runs are in the files beside this
+one.

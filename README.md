@@ -16,7 +16,9 @@ detailed routing left 58,273 violations after its first pass and was
 stopped, so no routed database, GDS or whole `signoff run` of the routed
 design exists yet (runs/ record R5). The second pass, with chains reordered
 by leaf clock net and more of M2 and M3 held back, was started from the
-clock tree at commit `f3b32aa`.
+clock tree at commit `f3b32aa`. It needed 46 hold buffers in the tree stage
+where the first needed 10,079, and routed globally with no overflow; its
+detailed routing had not finished at this commit (runs/ record R6).
 
 The block is flat: it has no hardened partition, so flat timing across a
 hierarchy has nothing to judge and no own script stands in for it.
@@ -46,8 +48,8 @@ that measured it. Bench, coverage and mutant figures come from commit
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `make test` |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 55,180 | runs/ record R3 |
 | scan chains | by domain, no synchronizer end | 7 x 1,337 (`clk`) and 58 (`pclk`), 4 reset-synchronizer flops off the chains | runs/ record R4, `make check-floorplan` |
-| setup and hold, slow and fast corners | no negative slack | after global routing: setup -10.4 ps (one endpoint), hold -5.8 ps slow, -2.4 ps fast; extracted figures not measured | runs/ record R5 |
-| global-route overflow | none | none on any layer | runs/ record R5 |
+| setup and hold, slow and fast corners | no negative slack | after global routing: setup -20.5 ps (TNS -31.4 ps), hold -4.7 ps slow, -2.0 ps fast; extracted figures not measured | runs/ record R6 |
+| global-route overflow | none | none on any layer | runs/ records R5, R6 |
 | SLVT share of standard-cell area | at most 28% | 4.0% after placement | `make vt-share` on the placed database |
 | idle and quarter-load power ratios | at most 15% and 40% | estimates without a clock tree or routing: 10.4% and 36.8% on the placed netlist, 14.5% and 40.2% on the synthesized one | `make power-ratio` |
 | static IR drop at full-load power | at most 2.4% | not measured | none yet |
@@ -102,11 +104,12 @@ Open:
   own yet.
 - The ECO stage (`flow/eco.tcl`) is written but has never run, so the flow
   finishes from the routed database (`FLOW_ECO=0`).
-- The clock tree inserts about 600 ps, and the first pass needed 10,079
-  hold buffers, most on SI pins where a chain crosses between branches and
-  on inputs whose hold counts the 5% derates on that insertion. The chains
-  are now reordered by leaf clock net after the tree (6,272 crossings down
-  to 1,599), which has not yet been through hold repair and routing. The
+- The clock tree inserts about 600 ps. The first pass needed 10,079 hold
+  buffers, most on SI pins where a chain crossed between branches. With the
+  chains reordered by leaf clock net (6,272 crossings down to 1,599) the
+  second pass needed 46, but its hold repair stopped with the fast corner
+  at -31.1 ps, and global routing left -4.7 ps and -2.0 ps, for the ECO
+  stage. 425 buffers left without a load by the reorder stay in place. The
   intake's port registers sit 36 ps after the mean arrival, near the
   sign-off bar.
 - The spec asks for the clock trunk on M5 and M6. The tree's wire
@@ -125,8 +128,8 @@ Open:
   which changes power only.
 - `duplicates` lists the credit-grant sequencer and the lowest-first picker
   as repeated RTL, and the filler step shared by `drt.tcl` and `eco.tcl`.
-- CI takes about 35 minutes (a dry run on a fresh clone of `a821d98`
-  reached its last step after 33 minutes), over the 20-minute aim; global
-  placement is a third of it.
+- CI takes about 35 minutes (a dry run of `.ci/run` on a fresh clone of
+  `77b8e94` passed all six steps in 26 minutes beside a flow run), over the
+  20-minute aim; global placement is a third of it.
 - `doc/design_review.rst` lists each finding with what covers it and what
   does not.
