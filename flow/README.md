@@ -287,14 +287,18 @@ pin disconnected, and a VSS shape connected to nothing.
 
 ## 8. Run time
 
-The run times of the latest run on 8 threads are listed below.
+The run times on 8 threads are listed below, from the runs of records R3
+to R6.
 
 | Stage | Time |
 |---|---|
 | Synthesis | 3.6 min |
 | Floorplan | 35 s |
-| Global placement | 9.2 min |
+| Global placement with scan stitching | 13.4 min |
 | Repair and detailed placement | 1.9 min |
+| Clock tree, balance, chain order and repair | 12.0 min (R6), 18.9 min with 10,079 hold buffers (R5) |
+| Global routing and repair | 10.3 min |
+| Detailed routing | first pass alone 89.5 min at 27 GB, not converged (R5) |
 | `flow-check` sessions | 2.7 min |
 | `flow-check-selftest` | 20 min |
 
@@ -304,41 +308,46 @@ end at a congestion of 1.05 to 1.2 without reaching the placer's target.
 
 ## 9. Results
 
-The latest run on the project RTL gave the figures below.
+The placement figures below come from the run of record R4, the later
+stages from record R6. Each run's record in `runs/` has the rest.
 
 | Figure | Value |
 |---|---|
 | Cells after synthesis (Yosys, SRAMs included) | 55,180 |
 | Synthesized cell area | 7,352 um2 |
-| Scan flops | 9,417 (+687 um2, x1.093) |
+| Scan flops | 9,417 in 8 chains (7 x 1,337 on `clk`, 58 on `pclk`) |
 | Inferred clock gates | 117 |
 | Core | 138.24 x 222.48 um (30,756 um2) |
 | Die | 142.56 x 226.80 um |
-| Instances after placement | 61,366 |
-| Standard cells, taps | 55,873, 5,485 |
-| Cell area after placement | 8,152 um2 |
-| Utilization (cells, taps and SRAMs over the core) | 56.4% |
-| LVT, RVT, SLVT share of cells | 30.7%, 63.6%, 5.8% |
-| Global placement overflow, congestion, overflowed tiles | 0.100, 1.07, 1.25% |
-| Slow-corner setup WNS, TNS | -36.2 ps, -851 ps |
+| Instances after placement | 62,044 |
+| Cell area after placement | 8,360 um2 |
+| Utilization (cells, taps and SRAMs over the core) | 57.1% |
+| Global placement overflow, congestion, overflowed tiles | 0.100, 1.10, 1.09% |
+| Slow-corner setup WNS, TNS at placement (ideal clocks) | -63.2 ps, -4,554 ps |
+| Clock buffers, balance buffers | 1,655, 18 |
+| Median register arrival, `clk` and `pclk` | 597 ps, 203 ps |
+| Slow setup WNS after the tree | 14.0 ps |
+| Global-route overflow | none |
+| After global routing: slow setup WNS, slow and fast hold WNS | -20.5 ps, -4.7 ps, -2.0 ps |
+| Cell area after global routing | 9,311 um2 |
 
-The worst path runs from `u_fabric_port.crsp_id[4]` through the ID compare
-of the tracker entries to `u_tracker.g_entry[23].u_entry.count[5]`, 24 cells
-and 1.23 ns.
+The worst path at placement runs from `u_fabric_port.crsp_id[1]` through the
+ID compare of the tracker entries to an entry's count, 22 cells deep.
 
 ## 10. Open items
 
 The following were not done in this flow or were not checked by it.
 
-- Setup is still missed at placement. Timing repair, the clock tree and
-  the second reading of the SDC with `::clock_tree_built` set belong to the
-  next stages.
-- Scan chains are not stitched, and `scan_in` and `scan_out` stay
-  unconnected inside the block.
+- Detailed routing has not converged yet. The first pass (runs/ record
+  R5) left 58,273 violations after its first iteration, mostly on M2 and
+  M3. The second (record R6) holds back more of those layers and carries
+  far fewer hold buffers, and had not finished when this was written.
+- `eco.tcl`, `finish.tcl` on a routed database and the GDS of a routed
+  design have not run. `gds.py` was run on the placed DEF (0 errors).
+- The clock routes on M4 to M7, not on the M5 and M6 trunk of the
+  specification, because M5 and M6 alone did not route (record R5).
+- Buffers left without a load by the chain reorder (425 in R6) stay in
+  the database. Destroying them in odb made `repair_design` crash, and
+  `remove_buffers` stopped with EST-0104.
 - The tap distance rule is judged by sign-off's early run, not by
   `flow-check`.
-- Hold, the fast corner and routing congestion after global routing are
-  not reported yet.
-- Eleven SI pins exceed the 320 ps slew limit by up to 26 ps, where one
-  tie cell serves flops placed far apart. They go with the ties when the
-  chains are stitched.
