@@ -30,9 +30,18 @@ cell area after the stage        9,590 um2       9,276 um2
 stage time                       18.9 min        12.0 min
 ===============================  ==============  ==============
 
-Hold repair stopped after 46 buffers with the fast corner still at -31.1 ps
-(TNS -200 ps, a few SI and port endpoints), where R5 had needed 10,079. Why
-it stopped early was not read from the log.
+Hold repair found 2,568 endpoints (TNS -49.6 ns) and ended with 46 new
+buffers and the fast corner at -31.1 ps (TNS -200 ps)::
+
+    [INFO RSZ-0046] Found 2568 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -89.556 | -49607.863 | u_intake.request_tag[3]$_DFF_P_/SI
+        final |       0 |      46 |            0 |    +2.3% | -33.416 |   -199.719 | u_intake.request_tag[3]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst endpoints left are an SI pin fed from the write buffer's early
+branch, and two functional paths (an entry's state to its valid bit, the
+read buffer's output data to the write buffer's). How 46 buffers and the
+area growth of 2.3% took TNS from -49.6 ns to -0.2 ns was not traced.
 
 Global routing
 ==============
