@@ -64,6 +64,9 @@ slow / fast hold WNS (ps)        -5.8 / -2.4     -4.7 / -2.0
 cell area                        9,623 um2       9,311 um2
 ===============================  ==============  ==============
 
-Detailed routing of this database started at 16:02 and had not finished
-when this record was written. Its result, the ECO, the GDS and the whole
-sign-off run are not part of this record.
+Detailed routing of this database started at 8 threads and had not
+finished when this record was written. At 30% of its first iteration, after
+12.6 minutes, it had 13,621 violations open, against 15,687 at the same
+point in R5 (runs/ record R5), so the first iteration is not much easier.
+Its result, the ECO, the GDS and the whole sign-off run are not part of
+this record.
