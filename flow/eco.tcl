@@ -81,6 +81,7 @@ global_route -end_incremental
 
 detailed_route \
     -output_drc $build/eco_violations.rpt \
+    -droute_end_iter $::env(FLOW_DRT_END_ITER) \
     -verbose 1
 
 set primary_vt [lindex $vt_flavours 0]

@@ -13,6 +13,11 @@ FLOW_DENSITY  ?= 0.62
 FLOW_ROUTABILITY ?= 1
 FLOW_ECO      ?= 0
 
+# Detailed routing runs alone, at its own pinned thread count, and stops
+# after a fixed number of passes
+FLOW_DRT_THREADS  ?= 12
+FLOW_DRT_END_ITER ?= 5
+
 FLOW_SDC_FILE := constraints/bajada_cm.func.sdc
 FLOW_SDC       = $(if $(wildcard $(FLOW_SDC_FILE)),$(FLOW_SDC_FILE),$(BUILD)/interim.sdc)
 FLOW_SDC_DEPS  = $(FLOW_SDC) $(wildcard constraints/*.sdc)
@@ -91,8 +96,8 @@ $(eval $(call flow_stamp,global_place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/glob
 $(eval $(call flow_stamp,place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/place.tcl))
 $(eval $(call flow_stamp,cts,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl))
 $(eval $(call flow_stamp,grt,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/grt.tcl))
-$(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl))
-$(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl))
+$(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
+$(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
 $(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
 
 # The final database comes from the ECO stage when FLOW_ECO is 1
@@ -143,10 +148,14 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.inputs
 	@cat $(BUILD)/grt_summary.txt
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/drt.inputs
-	$(call flow_road,drt)
+	$(FLOW_TIME) $(BUILD)/drt.time env $(FLOW_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/drt.log flow/drt.tcl > $(BUILD)/drt.out 2>&1 \
+	  || { tail -n 5 $(BUILD)/drt.out; false; }
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
-	$(call flow_road,eco)
+	$(FLOW_TIME) $(BUILD)/eco.time env $(FLOW_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/eco.log flow/eco.tcl > $(BUILD)/eco.out 2>&1 \
+	  || { tail -n 5 $(BUILD)/eco.out; false; }
 	@cat $(BUILD)/eco_summary.txt
 
 $(BUILD)/final.odb: $(BUILD)/$(FLOW_FINISH_FROM).odb $(BUILD)/finish.inputs

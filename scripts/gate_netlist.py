@@ -50,19 +50,44 @@ def kit_cell_files():
     return files
 
 
+# The kit's models have no delay without their specify blocks, which Icarus
+# skips. Behind a clock tree of zero-delay buffers, a flop clocked a few
+# buffers later than the flop before it on a chain then samples that flop's
+# new output in the same time step, and the chain loses a stage. A
+# clock-to-output delay in the run-time copies keeps each edge apart.
+CLOCK_TO_OUTPUT_NS = 0.01
+
+
+def delayed_outputs(text):
+    """Flop and latch outputs of a SEQ model file, delayed by CLOCK_TO_OUTPUT_NS."""
+    text, count = re.subn(r"^(\s*)buf \((QN?), ", rf"\1buf #({CLOCK_TO_OUTPUT_NS}) (\2, ", text, flags=re.M)
+    if not count:
+        fail("no flop output found in a SEQ model")
+    return text
+
+
 def model_files(out_dir):
-    """Kit RVT models, run-time L and SL copies, and the two SRAM models."""
+    """Run-time copies of the kit's models in the R, L and SL flavours (flop
+    outputs delayed), and the two SRAM models."""
     os.makedirs(out_dir, exist_ok=True)
     files = []
     for path in kit_cell_files():
-        files.append(path)
         text = open(path).read()
+        if "_SEQ_" in os.path.basename(path):
+            text = delayed_outputs(text)
+        copy = os.path.join(out_dir, os.path.basename(path))
+        with open(copy, "w") as out:
+            out.write(f"// Run-time copy of {os.path.basename(path)}"
+                      f"{', flop outputs delayed' if '_SEQ_' in copy else ''}\n")
+            out.write(text)
+        files.append(copy)
         # The UDPs are defined once, in the RVT files
         text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
         for vt in ("L", "SL"):
             copy = os.path.join(out_dir, os.path.basename(path).replace("_RVT_", f"_{vt}VT_"))
             with open(copy, "w") as out:
-                out.write(f"// Run-time copy of {os.path.basename(path)} with _R cell names as _{vt}\n")
+                out.write(f"// Run-time copy of {os.path.basename(path)} with _R cell names as _{vt}"
+                          f"{', flop outputs delayed' if '_SEQ_' in copy else ''}\n")
                 out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
             files.append(copy)
 
