@@ -16,13 +16,10 @@ set hold_margin  5
 set setup_margin 5
 
 # ----------------------------------------------------------------------------
-# Parasitics of the routed wires
+# Parasitics of the routed wires, extracted in a session of their own
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/eco_before.spef
-foreach scene {slow fast} { read_spef -corner $scene $build/eco_before.spef }
+foreach scene {slow fast} { read_spef -corner $scene $build/route.spef }
 
 set before [dict create]
 foreach scene {slow fast} {

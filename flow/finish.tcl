@@ -12,6 +12,17 @@ set_layer_ranges
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patch shapes
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 
@@ -19,15 +30,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/final.spef
 foreach scene {slow fast} { read_spef -corner $scene $build/final.spef }
-
-# ----------------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------------
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_power.v
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -38,11 +40,11 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.txt
 report_clock_skew > $build/final_skew.txt
 
-set drc_count 0
-if {[file exists $build/drt_violations.rpt]} {
-    set text [read [set handle [open $build/drt_violations.rpt]]][close $handle]
-    set drc_count [regexp -all -line {^\s*violation type:} $text]
-}
+# The last router's own report: detailed routing's, or the ECO's
+set drc_report $build/[dict get {route drt_violations.rpt eco eco_violations.rpt} $::env(FLOW_FINISH_FROM)]
+if {![file exists $drc_report]} { error "no router report $drc_report" }
+set text [read [set handle [open $drc_report]]][close $handle]
+set drc_count [regexp -all -line {^\s*violation type:} $text]
 
 set summary [open $build/final_summary.txt w]
 foreach scene {slow fast} {

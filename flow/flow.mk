@@ -97,6 +97,7 @@ $(eval $(call flow_stamp,place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/place.tcl))
 $(eval $(call flow_stamp,cts,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl))
 $(eval $(call flow_stamp,grt,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/grt.tcl))
 $(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
+$(eval $(call flow_stamp,extract,$(FLOW_SOURCES) flow/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
 $(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
 
@@ -152,7 +153,10 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/drt.inputs
 	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/drt.log flow/drt.tcl > $(BUILD)/drt.out 2>&1 \
 	  || { tail -n 5 $(BUILD)/drt.out; false; }
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
+$(BUILD)/route.spef: $(BUILD)/route.odb $(BUILD)/extract.inputs
+	$(call flow_road,extract)
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/eco.inputs
 	$(FLOW_TIME) $(BUILD)/eco.time env $(FLOW_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/eco.log flow/eco.tcl > $(BUILD)/eco.out 2>&1 \
 	  || { tail -n 5 $(BUILD)/eco.out; false; }

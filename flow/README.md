@@ -23,8 +23,9 @@ The stages and their results are listed in the table below.
 | `place` | OpenROAD, KLayout | `place.tcl`, `picture.py` | `place.odb`, `place_summary.txt`, `place.png` |
 | `cts` | OpenROAD | `cts.tcl`, `clock_balance.tcl` | `cts.odb`, `cts_summary.txt`, skew and latency reports |
 | `grt` | OpenROAD | `grt.tcl` | `grt.odb`, `grt_summary.txt`, congestion reports |
-| `route` | OpenROAD | `drt.tcl` | `route.odb`, `drt_violations.rpt` |
-| `eco` | OpenROAD | `eco.tcl` | `eco.odb`, `eco_summary.txt` |
+| `route` | OpenROAD | `drt.tcl` | `route.odb`, `drt_violations.rpt`, one report a pass (`drt_violations.rpt-N.rpt`) |
+| (extraction for the ECO) | OpenROAD | `extract.tcl` | `route.spef` |
+| `eco` | OpenROAD | `eco.tcl` | `eco.odb`, `eco_violations.rpt`, `eco_summary.txt` |
 | `final` | OpenROAD, KLayout | `finish.tcl`, `gds.py`, `layout_picture.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png`, `final_summary.txt` |
 | `flow-check` | OpenROAD | `check.tcl` | `check_floorplan.txt`, `check_global_place.txt` |
 | `flow-check-selftest` | OpenROAD | `check.tcl`, `check_faults.tcl` | one report for each fault |
@@ -41,6 +42,9 @@ The make variables below can be set on the command line.
 | `FLOW_CG_MIN` | 4 | least flops behind an inferred clock gate |
 | `FLOW_DENSITY` | 0.62 | target density of global placement |
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
+| `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stage, which run alone |
+| `FLOW_DRT_END_ITER` | 5 | passes of the detailed router, in the route and ECO stages |
+| `FLOW_ECO` | 0 | 1: the final database comes from the ECO stage |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
 The kit is read in place from `$FLOW_HOME/platforms/asap7` by `kit.tcl`.
@@ -250,15 +254,21 @@ stage goes on.
 of each layer held back. Holding the clock to M5 and M6 did not converge:
 every leaf stacks vias through the M5 straps. Timing is then repaired on
 the global-route parasitics and routed again incrementally. `drt.tcl` runs
-the detailed router and places decap and filler cells.
+the detailed router for `FLOW_DRT_END_ITER` passes, so that a run ends in a
+known time with its violations reported, writes a report after each pass,
+and places decap and filler cells.
 
 ### 6.3 ECO and finish
 
-`eco.tcl` extracts the routed wires (OpenRCX with the platform's rules),
-repairs setup and hold on those parasitics with only sizing and new
-buffers, moves only the new and resized cells, removes the wires of every
-net that touches one, and routes them again. `finish.tcl` extracts again,
-writes `final.spef`, `final.odb`, `final.def`, `final.v` and the reports.
+`extract.tcl` extracts the routed wires (OpenRCX with the platform's rules)
+in a session of its own, because extraction drops the router's patch shapes
+from the database in memory. `eco.tcl` reads that SPEF at both corners,
+repairs setup and hold with only sizing and new buffers, moves only the new
+and resized cells, removes the wires of every net that touches one, and
+routes them again with the same pass limit. `finish.tcl` writes
+`final.odb`, `final.def`, `final.v` and `final_power.v` first, then
+extracts, writes `final.spef`, reads it at both corners and writes the
+reports; the violation count in `final_summary.txt` is the last router's.
 `gds.py` streams the DEF out with the kit's cell layouts through KLayout,
 with the LEFs given by full path because the kit's technology file names
 them relative to the DEF. The SRAMs have no layout in the kit and keep their
