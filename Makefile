@@ -69,22 +69,28 @@ ci: check-cases test flow-check early check-floorplan reset-xcheck-synth
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every result from the sources to GDS, then the command and the own scripts.
-# Each step runs even when an earlier one failed, and the target fails at the
-# end if any did.
-SIGNOFF_STEPS = check-sources reset-xcheck scan-shift vt-share \
-  'power-ratio NETLIST=$(BUILD)/final.v ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef'
+# Every result from the sources to GDS, then the command and the own scripts
+# side by side (SIGNOFF_JOBS at a time). Every step runs even when another
+# failed (make -k), and the target fails if any did. SIGNOFF_ARGS is passed
+# to the command, for instance --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 2
+SIGNOFF_OWN   = check-sources reset-xcheck scan-shift vt-share signoff-power-ratio
+
+.PHONY: signoff-command signoff-power-ratio
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.png
-	@failed=""; \
-	mkdir -p build/signoff; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/bajada_cm | tee build/signoff/bajada_cm.txt; \
-	tail -n 1 build/signoff/bajada_cm.txt | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-command $(SIGNOFF_OWN) \
+	  && echo "make signoff: every step passed" \
+	  || { echo "make signoff: a step failed, see above"; exit 1; }
+
+signoff-command: $(BUILD)/final.gds $(BUILD)/final.png
+	mkdir -p build/signoff
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/bajada_cm | tee build/signoff/bajada_cm.txt
+	tail -n 1 build/signoff/bajada_cm.txt | grep -q '^SIGNOFF PASS'
+
+signoff-power-ratio: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory power-ratio NETLIST=$(BUILD)/final.v ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef
 
 clean:
 	rm -rf build/flow build/signoff

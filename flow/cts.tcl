@@ -46,11 +46,20 @@ puts "SRAM clock pins detached: [llength $detached]"
 # Tree
 # ----------------------------------------------------------------------------
 
+# Leaf clusters of up to 30 sinks within 60 um, each driven by a BUFx4, and
+# no BUFx12 below the root. The tree with BUFx8 leaves in clusters of about
+# 8 (1,655 clock buffers, all BUFx8 or BUFx12) ran the idle window at 16.0%
+# and the quarter-load window at 41.7% of full-load standard-cell power on
+# the global-route netlist of R6; this one gave 13.5% and 38.8% after the
+# tree (runs/ record R8).
 estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_$primary_vt \
-    -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt] \
+    -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt] \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer BUFx4_ASAP7_75t_$primary_vt \
     -repair_clock_nets
 
 # Each detached SRAM goes to the leaf net of the register nearest its pin

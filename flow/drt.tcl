@@ -16,9 +16,8 @@ if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router stops after FLOW_DRT_END_ITER passes, so that a run ends in a
-# known time with its violations reported; each pass writes its own report
-# (drt_violations.rpt-N), so the cause can be read before the run ends.
+# The router stops after pass FLOW_DRT_END_ITER (counted from 0), so that a
+# run ends in a known time with its violations reported.
 detailed_route \
     -output_drc $build/drt_violations.rpt \
     -output_maze $build/drt_maze.log \

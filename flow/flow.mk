@@ -14,9 +14,12 @@ FLOW_ROUTABILITY ?= 1
 FLOW_ECO      ?= 0
 
 # Detailed routing runs alone, at its own pinned thread count, and stops
-# after a fixed number of passes
+# after pass FLOW_DRT_END_ITER, counted from 0. The first pass takes about an
+# hour on this block and the second about as long, so the first whole
+# sign-off run is made on the first pass (runs/ record R8); closing the
+# routing is open.
 FLOW_DRT_THREADS  ?= 12
-FLOW_DRT_END_ITER ?= 5
+FLOW_DRT_END_ITER ?= 0
 
 FLOW_SDC_FILE := constraints/bajada_cm.func.sdc
 FLOW_SDC       = $(if $(wildcard $(FLOW_SDC_FILE)),$(FLOW_SDC_FILE),$(BUILD)/interim.sdc)

@@ -23,7 +23,7 @@ The stages and their results are listed in the table below.
 | `place` | OpenROAD, KLayout | `place.tcl`, `picture.py` | `place.odb`, `place_summary.txt`, `place.png` |
 | `cts` | OpenROAD | `cts.tcl`, `clock_balance.tcl` | `cts.odb`, `cts_summary.txt`, skew and latency reports |
 | `grt` | OpenROAD | `grt.tcl` | `grt.odb`, `grt_summary.txt`, congestion reports |
-| `route` | OpenROAD | `drt.tcl` | `route.odb`, `drt_violations.rpt`, one report a pass (`drt_violations.rpt-N.rpt`) |
+| `route` | OpenROAD | `drt.tcl` | `route.odb`, `drt_violations.rpt` |
 | (extraction for the ECO) | OpenROAD | `extract.tcl` | `route.spef` |
 | `eco` | OpenROAD | `eco.tcl` | `eco.odb`, `eco_violations.rpt`, `eco_summary.txt` |
 | `final` | OpenROAD, KLayout | `finish.tcl`, `gds.py`, `layout_picture.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png`, `final_summary.txt` |
@@ -43,7 +43,7 @@ The make variables below can be set on the command line.
 | `FLOW_DENSITY` | 0.62 | target density of global placement |
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
 | `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stage, which run alone |
-| `FLOW_DRT_END_ITER` | 5 | passes of the detailed router, in the route and ECO stages |
+| `FLOW_DRT_END_ITER` | 0 | last pass of the detailed router, counted from 0, in the route and ECO stages |
 | `FLOW_ECO` | 0 | 1: the final database comes from the ECO stage |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
@@ -254,9 +254,9 @@ stage goes on.
 of each layer held back. Holding the clock to M5 and M6 did not converge:
 every leaf stacks vias through the M5 straps. Timing is then repaired on
 the global-route parasitics and routed again incrementally. `drt.tcl` runs
-the detailed router for `FLOW_DRT_END_ITER` passes, so that a run ends in a
-known time with its violations reported, writes a report after each pass,
-and places decap and filler cells.
+the detailed router up to pass `FLOW_DRT_END_ITER` (counted from 0), so that
+a run ends in a known time with its violations reported, and places decap
+and filler cells.
 
 ### 6.3 ECO and finish
 
