@@ -78,8 +78,8 @@ listed in the following table.
      - A release ends every wait on the released entry, including the waits
        loaded at its edge and that of the entry being written (2.2).
      - Pipeline model check that no entry waits on a released entry, fault
-       run pipeline-r3 (M7), on collision vectors where the RTL keeps a
-       pointer to the youngest older entry (11.1). ``+test=collisions`` with
+       run pipeline-r3 (M7), on wait pointers as in the RTL (11.1).
+       ``+test=collisions`` with
        a release in each cycle of a colliding request's intake. All pass.
    * - R4
      - With the master's own cycles counted, a READ lives about
@@ -343,12 +343,13 @@ model-faults``, and each must stop with its expected error.
      - As R2. Fault run message-r2 starts the window at DONE.
      - message-pair passes and message-r2 fails. ``+test=race`` as for R2.
    * - M7
-     - The case of R3. A release does not clear its bit in the vector being
-       loaded at its edge, and a stale collision bit remains. Without the
+     - The case of R3. A release does not end the waits loaded at its edge,
+       and a wait pointer to the released entry remains. Without the
        invariant, a later entry waits for ever on the released entry and the
        pipeline does not drain.
      - high
-     - As R3. Fault run pipeline-r3 leaves the bit in loaded vectors.
+     - As R3. Fault run pipeline-r3 leaves the released entry in the waits
+       loaded at that edge.
      - pipeline passes and pipeline-r3 fails. ``+test=collisions`` as for
        R3.
    * - M8
@@ -364,8 +365,9 @@ model-faults``, and each must stop with its expected error.
      - The case of R6 as the first review found it. The enable holds only the
        choice, for one edge, and the entry write finds the gate closed.
      - high
-     - As R6. Fault run pipeline-r6-review keeps only the term of the
-       choice.
+     - As R6. The RTL chooses no entry in the port register's cycle, so the
+       fault run pipeline-r6-review now keeps only the valid term, and the
+       entry write finds the gate closed in the same way.
      - pipeline passes and pipeline-r6-review fails. RTL assertion on
        region writes.
    * - M10

@@ -1094,6 +1094,14 @@ where its clock net also clocks flops, and is then hung on the leaf net of its
 nearest flop. In this design every SRAM shares its net only with clock gates
 and stays on it.
 
+The leaves are clusters of up to 30 registers within 60 um, each driven by a
+BUFx4, with BUFx8 and BUFx12 only above them. The clock tree is most of the
+idle power: with leaf clusters of about eight registers on BUFx8 (1,655
+clock buffers) the idle and quarter-load windows came to 16.0% and 41.7% of
+full-load standard-cell power, over their bars, and with these
+leaves (1,200 clock buffers) to 13.5% and 38.8% (targets of section 1.4;
+runs/ records R6 and R8).
+
 10 Timing constraints
 =====================
 
@@ -1173,8 +1181,9 @@ message-pair    ``cm_message``   two home masters with two entries each,   26,45
                                  one line
 message-scopes  ``cm_message``   two home masters with one entry each and  1,256,821  155 s (35 s search,
                                  a remote master outside the home group               120 s liveness)
-pipeline        ``cm_pipeline``  three entries, two lines, cycle by cycle  332,125    67 s (11 s search,
-                                                                                      56 s liveness)
+pipeline        ``cm_pipeline``  three entries, two lines, cycle by cycle  382,770    146 s, two threads
+                                                                                      (29 s search,
+                                                                                      117 s liveness)
 ==============  ===============  ========================================  =========  ==================
 
 The message model holds each master's slice copy of the line (Invalid, Shared
@@ -1220,38 +1229,39 @@ adopts:
 * a line is lost only to a snoop that this master answers NULL (section 3.3)
 
 The pipeline model runs one rule for each ``clk`` edge with three entries, each
-a tracker group of its own. It holds the request port register, the intake
-stages with their collision vectors, the entries with valid, state,
-protection and collision vector, the age matrix, the grant and command
-registers, the snoop compare and partial-response stages, the
-combined-response port register, the window and release, ``sl_req_ready`` and
-the group enable registers. At each edge the environment chooses a request to
-one of the two lines, a foreign snoop or the next reflection, a combined
-response and the end of a data phase. The model checks the following
-properties:
+a tracker group of its own. It holds the request port register, intake stages
+1 and 2 with their wait pointers, the free-entry register, the entries with
+valid, state, ready, protection, wait pointer and tail bit, the age matrix, the
+grant and command registers, the snoop compare and partial-response stages,
+the combined-response port register, the window and release, ``sl_req_ready``
+and the group enable registers. As in the RTL, stage 1 chooses the entry in
+cycle 2 and holds its request while no entry is free. At each edge the
+environment chooses a request to one of the two lines, a foreign snoop or the
+next reflection, a combined response and the end of a data phase. The model
+checks the following properties:
 
-* at most one entry of a line is past WAIT
-* grants to one line follow acceptance order
-* no collision bit stays set for a released entry
+* at most one valid entry of a line waits for no other
+* grants to one line follow acceptance order, and no entry is granted while
+  it waits
+* no wait pointer names a released entry or an entry of another line
+* a new entry waits only for the tail of its line, and a line has one tail
 * no tracker group is written while its gate is closed
 * a foreign snoop ordered after an unreleased reflection of its line gets
   RETRY
-* the intake finds a free entry whenever it chooses one
+* the free-entry register matches the entries, so stage 1 moves on only with
+  a free entry, and no request is taken while the port register holds one
 * the pipeline drains (rumur liveness), and nothing deadlocks
 
 The pipeline model leaves out ``fb_cmd_ready`` back-pressure, backoff,
-SCOPE_TOO_SMALL and LOST, lost flags, data, the buffers and the predictor, and
-its foreign snoops are to one line only. It differs from the RTL in three
-points:
-
-* It chooses the entry one cycle earlier, in the cycle of the port register,
-  and its ``sl_req_ready`` counts free entries, so the wait of a request at
-  the head of the intake (section 2.1) is not modelled.
-* It keeps a collision vector of all older entries of the line where the RTL
-  keeps a pointer to the youngest one (section 2.2), so its release rule is
-  checked on vectors.
-* Its group enable carries a term for each of the three cycles before the
-  write, and the RTL has the last two of them (section 7.2).
+SCOPE_TOO_SMALL and LOST, lost flags, line slots, data, the buffers and the
+predictor, and its foreign snoops are to one line only. Without line slots a
+request leaves the port register whenever stage 1 is empty or moving on, so
+the only stall in the model is the wait of stage 1 for a free entry (section
+2.1). A retried entry is ready again one edge after its RETRY, as with a
+backoff count of 1. The fault configuration pipeline-r6-review keeps only the
+valid term of the group enable, since no entry is chosen in cycle 1, and the
+write of the new entry then finds its gate closed, as in *Bajada-cm coherence
+master: design review*, M9.
 
 11.2 Reference model
 --------------------

@@ -121,9 +121,10 @@ Open:
   500.0 shows that the master keeps up but not its margin.
 - The three-cycle write-data rule of the interface, section 4.3, has no RTL
   assertion at the port; the bench's slice keeps the rule.
-- The pipeline Murphi model still chooses the entry in intake cycle 1 and
-  keeps collision vectors; the RTL chooses in cycle 2 and keeps a wait
-  pointer, so the stalled intake is checked by the bench alone.
+- The pipeline Murphi model chooses the entry in intake cycle 2, keeps a
+  wait pointer and stalls intake stage 1 for a free entry, as the RTL does.
+  It leaves out line slots, so a request waiting in the port register for a
+  slot is checked by the bench alone.
 - One mutant survives (an entry's term of a group clock enable held at 1),
   which changes power only.
 - `duplicates` lists the credit-grant sequencer and the lowest-first picker
