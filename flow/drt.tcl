@@ -25,15 +25,4 @@ detailed_route \
     -droute_end_iter $::env(FLOW_DRT_END_ITER) \
     -verbose 1
 
-# ----------------------------------------------------------------------------
-# Filler and decap cells
-# ----------------------------------------------------------------------------
-
-set primary_vt [lindex $vt_flavours 0]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    string cat ${cell}_ASAP7_75t_$primary_vt
-}]
-check_placement -verbose
-global_connect
-
-write_db $build/route.odb
+write_db $build/drt.odb

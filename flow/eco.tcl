@@ -81,10 +81,13 @@ detailed_route \
     -droute_end_iter $::env(FLOW_DRT_END_ITER) \
     -verbose 1
 
-set primary_vt [lindex $vt_flavours 0]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    string cat ${cell}_ASAP7_75t_$primary_vt
-}]
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 

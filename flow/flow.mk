@@ -100,6 +100,7 @@ $(eval $(call flow_stamp,place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/place.tcl))
 $(eval $(call flow_stamp,cts,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl))
 $(eval $(call flow_stamp,grt,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/grt.tcl))
 $(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
+$(eval $(call flow_stamp,fill,$(FLOW_SOURCES) flow/fill.tcl))
 $(eval $(call flow_stamp,extract,$(FLOW_SOURCES) flow/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
 $(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
@@ -151,7 +152,10 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.inputs
 	$(call flow_road,grt)
 	@cat $(BUILD)/grt_summary.txt
 
-$(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/drt.inputs
+$(BUILD)/route.odb: $(BUILD)/drt.odb $(BUILD)/fill.inputs
+	$(call flow_road,fill)
+
+$(BUILD)/drt.odb: $(BUILD)/grt.odb $(BUILD)/drt.inputs
 	$(FLOW_TIME) $(BUILD)/drt.time env $(FLOW_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/drt.log flow/drt.tcl > $(BUILD)/drt.out 2>&1 \
 	  || { tail -n 5 $(BUILD)/drt.out; false; }

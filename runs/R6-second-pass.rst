@@ -23,25 +23,33 @@ Clock tree
 ===============================  ==============  ==============
 figure                           R5              R6
 ===============================  ==============  ==============
-hold buffers in the tree stage   10,079          46
+hold buffers in the tree stage   10,079 (log)    about 6,156 (see below)
 slow setup WNS (ps)              15.2            14.0
 slow / fast hold WNS (ps)        4.3 / 1.9       -12.1 / -31.1
 cell area after the stage        9,590 um2       9,276 um2
 stage time                       18.9 min        12.0 min
 ===============================  ==============  ==============
 
-Hold repair found 2,568 endpoints (TNS -49.6 ns) and ended with 46 new
-buffers and the fast corner at -31.1 ps (TNS -200 ps)::
+Hold repair found 2,568 endpoints (TNS -49.6 ns) and ended with the fast
+corner at -31.1 ps (TNS -200 ps)::
 
     [INFO RSZ-0046] Found 2568 endpoints with hold violations.
             0 |       0 |       0 |            0 |    +0.0% | -89.556 | -49607.863 | u_intake.request_tag[3]$_DFF_P_/SI
         final |       0 |      46 |            0 |    +2.3% | -33.416 |   -199.719 | u_intake.request_tag[3]$_DFF_P_/SI
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
+Correction, from a later count: the "46" of this log (and of its
+``RSZ-0032`` line) is not the number of buffers added. The netlist written
+from this run's global-route database holds 6,224 ``BUFx2_ASAP7_75t_R``
+cells named ``hold*``; global routing added 68 of them (its own
+``RSZ-0032``), so the tree stage added about 6,156, which matches the 2.3%
+area growth. An earlier version of this record and of the README took the
+log's 46 at face value. R5's 10,079 is also its log's figure and was not
+recounted.
+
 The worst endpoints left are an SI pin fed from the write buffer's early
 branch, and two functional paths (an entry's state to its valid bit, the
-read buffer's output data to the write buffer's). How 46 buffers and the
-area growth of 2.3% took TNS from -49.6 ns to -0.2 ns was not traced.
+read buffer's output data to the write buffer's).
 
 Global routing
 ==============
@@ -64,9 +72,8 @@ slow / fast hold WNS (ps)        -5.8 / -2.4     -4.7 / -2.0
 cell area                        9,623 um2       9,311 um2
 ===============================  ==============  ==============
 
-Detailed routing of this database started at 8 threads and had not
-finished when this record was written. At 30% of its first iteration, after
-12.6 minutes, it had 13,621 violations open, against 15,687 at the same
-point in R5 (runs/ record R5), so the first iteration is not much easier.
-Its result, the ECO, the GDS and the whole sign-off run are not part of
-this record.
+Detailed routing of this database started at 8 threads and was stopped at
+the end of the session, in its first pass: at 30% of that pass, after 12.6
+minutes, it had 13,621 violations open, against 15,687 at the same point in
+R5 (runs/ record R5). Record R7 routes the same database again on 12
+threads.

@@ -10,7 +10,9 @@ Each row below is one run of the flow that decided something. Figures are
 from the run's own reports in its build folder. Slack is the slow corner
 (SS, 5% OCV, 10% on the SRAM macros, 35 ps setup uncertainty), with ideal
 clocks up to placement and propagated clocks after the tree. Hold is the
-worse of the slow and fast corners. Every run used 8 threads.
+worse of the slow and fast corners. Every run used 8 threads, but for the
+detailed routing of R7 and R8 (12 threads) and the tree and global routing
+of R8 (3 threads).
 
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 run    RTL                     stage reached  WNS (ps)  TNS (ps)  hold     overflow    DRC      std-cell area
@@ -26,8 +28,12 @@ R5     second round, d2d5256   global route   -10.4     -10.4     -5.8     0 (GR
 R5     second round, d2d5256   detail route   not read  not read  not run  0 (GRT)     58,273   9,623 um2
 R6     second round, d2d5256   clock tree     14.0      0         -31.1    1.09%       not run  9,276 um2
 R6     second round, d2d5256   global route   -20.5     -31.4     -4.7     0 (GRT)     not run  9,311 um2
+R7     second round, d2d5256   detail route   not read  not read  not run  0 (GRT)     50,969   9,311 um2
+                               (first pass)
+R8     second round, d2d5256   clock tree     9.8       0         -6.9     1.09%       not run  9,114 um2
+R8     second round, d2d5256   global route   -18.9     -32.7     -6.9     0 (GRT)     not run  9,166 um2
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 
-The detailed-route row of R5 is its first pass, after which it was stopped
-(runs/ record R5). The records of the runs are in the files beside this
+The detailed-route rows of R5 and R7 are first passes, after which each was
+stopped (runs/ records R5 and R7). The records of the runs are in the files beside this
 one.

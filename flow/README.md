@@ -23,7 +23,7 @@ The stages and their results are listed in the table below.
 | `place` | OpenROAD, KLayout | `place.tcl`, `picture.py` | `place.odb`, `place_summary.txt`, `place.png` |
 | `cts` | OpenROAD | `cts.tcl`, `clock_balance.tcl` | `cts.odb`, `cts_summary.txt`, skew and latency reports |
 | `grt` | OpenROAD | `grt.tcl` | `grt.odb`, `grt_summary.txt`, congestion reports |
-| `route` | OpenROAD | `drt.tcl` | `route.odb`, `drt_violations.rpt` |
+| `route` | OpenROAD | `drt.tcl`, `fill.tcl` | `drt.odb`, `drt_violations.rpt`, `route.odb` (with fill) |
 | (extraction for the ECO) | OpenROAD | `extract.tcl` | `route.spef` |
 | `eco` | OpenROAD | `eco.tcl` | `eco.odb`, `eco_violations.rpt`, `eco_summary.txt` |
 | `final` | OpenROAD, KLayout | `finish.tcl`, `gds.py`, `layout_picture.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png`, `final_summary.txt` |
@@ -255,8 +255,10 @@ of each layer held back. Holding the clock to M5 and M6 did not converge:
 every leaf stacks vias through the M5 straps. Timing is then repaired on
 the global-route parasitics and routed again incrementally. `drt.tcl` runs
 the detailed router up to pass `FLOW_DRT_END_ITER` (counted from 0), so that
-a run ends in a known time with its violations reported, and places decap
-and filler cells.
+a run ends in a known time with its violations reported, and saves
+`drt.odb`. `fill.tcl` then places decap and filler cells of every threshold
+flavour, since each gap takes the flavour of its neighbours, and writes
+`route.odb`.
 
 ### 6.3 ECO and finish
 
