@@ -32,8 +32,11 @@ R7     second round, d2d5256   detail route   not read  not read  not run  0 (GR
                                (first pass)
 R8     second round, d2d5256   clock tree     9.8       0         -6.9     1.09%       not run  9,114 um2
 R8     second round, d2d5256   global route   -18.9     -32.7     -6.9     0 (GRT)     not run  9,166 um2
+R8     second round, d2d5256   routed,        -99.0     -2,192    -9.8     0 (GRT)     50,314   9,166 um2
+                               extracted
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
-stopped (runs/ records R5 and R7). The records of the runs are in the files beside this
+stopped (runs/ records R5 and R7). R8 was routed with its first pass alone,
+and its last row is the whole sign-off run of that layout. The records of the runs are in the files beside this
 one.
