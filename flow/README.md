@@ -300,7 +300,7 @@ pin disconnected, and a VSS shape connected to nothing.
 ## 8. Run time
 
 The run times on 8 threads are listed below, from the runs of records R3
-to R6.
+to R8; detailed routing ran on 12 threads.
 
 | Stage | Time |
 |---|---|
@@ -310,7 +310,10 @@ to R6.
 | Repair and detailed placement | 1.9 min |
 | Clock tree, balance, chain order and repair | 12.0 min (R6), 18.9 min with 10,079 hold buffers (R5) |
 | Global routing and repair | 10.3 min |
-| Detailed routing | first pass alone 89.5 min at 27 GB, not converged (R5) |
+| Detailed routing | first pass alone 52.2 min on 12 threads at 28.3 GB (R8); 89.5 min on 8 threads (R5) |
+| Fill | 29 s |
+| Finish (database, netlists, extraction, reports) | 4.5 min |
+| Whole `signoff run` beside the own scripts | 40 min |
 | `flow-check` sessions | 2.7 min |
 | `flow-check-selftest` | 20 min |
 
@@ -321,7 +324,7 @@ end at a congestion of 1.05 to 1.2 without reaching the placer's target.
 ## 9. Results
 
 The placement figures below come from the run of record R4, the later
-stages from record R6. Each run's record in `runs/` has the rest.
+stages from record R8. Each run's record in `runs/` has the rest.
 
 | Figure | Value |
 |---|---|
@@ -336,12 +339,14 @@ stages from record R6. Each run's record in `runs/` has the rest.
 | Utilization (cells, taps and SRAMs over the core) | 57.1% |
 | Global placement overflow, congestion, overflowed tiles | 0.100, 1.10, 1.09% |
 | Slow-corner setup WNS, TNS at placement (ideal clocks) | -63.2 ps, -4,554 ps |
-| Clock buffers, balance buffers | 1,655, 18 |
-| Median register arrival, `clk` and `pclk` | 597 ps, 203 ps |
-| Slow setup WNS after the tree | 14.0 ps |
+| Clock buffers, balance buffers | 1,186, 29 |
+| Slow setup WNS after the tree | 9.8 ps |
 | Global-route overflow | none |
-| After global routing: slow setup WNS, slow and fast hold WNS | -20.5 ps, -4.7 ps, -2.0 ps |
-| Cell area after global routing | 9,311 um2 |
+| After global routing: slow setup WNS, slow and fast hold WNS | -18.9 ps, -2.5 ps, -6.9 ps |
+| Cell area after global routing | 9,166 um2 |
+| Router markers after the first pass | 50,314 |
+| Extracted, sign-off: setup WNS at SS, hold WNS at FF | -99.0 ps, -9.8 ps |
+| Mean `clk` arrival at the registers, SS | 571 ps |
 
 The worst path at placement runs from `u_fabric_port.crsp_id[1]` through the
 ID compare of the tracker entries to an entry's count, 22 cells deep.
@@ -350,16 +355,18 @@ ID compare of the tracker entries to an entry's count, 22 cells deep.
 
 The following were not done in this flow or were not checked by it.
 
-- Detailed routing has not converged yet. The first pass (runs/ record
-  R5) left 58,273 violations after its first iteration, mostly on M2 and
-  M3. The second (record R6) holds back more of those layers and carries
-  far fewer hold buffers, and had not finished when this was written.
-- `eco.tcl`, `finish.tcl` on a routed database and the GDS of a routed
-  design have not run. `gds.py` was run on the placed DEF (0 errors).
+- Detailed routing runs its first pass alone and leaves about 50,000
+  markers, mostly end-of-line keep-out, shorts and spacing on M2 and M3
+  (records R7 and R8). Pin access needs a fix judged on that pass, such as
+  cell padding, a lower placement density or more of M3 held back.
+- `eco.tcl` has not run.
+- The BUFx4 leaves give clock slews up to 205 ps at TT, over sign-off's 60
+  ps. The four predictor bank gates drive their SRAMs at up to 406 ps: the
+  tree builder skips one-sink nets and the gates are not on the resizer's
+  list.
 - The clock routes on M4 to M7, not on the M5 and M6 trunk of the
   specification, because M5 and M6 alone did not route (record R5).
-- Buffers left without a load by the chain reorder (425 in R6) stay in
+- Buffers left without a load by the chain reorder (147 in R8) stay in
   the database. Destroying them in odb made `repair_design` crash, and
   `remove_buffers` stopped with EST-0104.
-- The tap distance rule is judged by sign-off's early run, not by
-  `flow-check`.
+- The tap distance rule is judged by sign-off, not by `flow-check`.
