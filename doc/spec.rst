@@ -991,8 +991,8 @@ cells, with 9,421 flops and 135 clock gates. The same rule then gives a core
 of -36.2 ps with ideal clocks.
 
 The RTL is frozen at that second round. The outline of the frozen design,
-measured on the database of the first pass to routing (runs/ record R5), is
-given in the following table.
+measured by the whole sign-off run of the routed layout (runs/ record R8),
+is given in the following table.
 
 =================  =======================  ===========
 item               size (um)                area (um2)
@@ -1001,8 +1001,8 @@ die                142.56 x 226.80          32,332
 core               138.24 x 222.48          30,756
 =================  =======================  ===========
 
-After the tree and global routing the standard cells take 9,623 um2, and
-the cells, taps and macros together fill about 61% of the core.
+In that layout the standard cells take 9,166 um2 (run R8), and the cells,
+taps and macros together fill 59.7% of the core.
 
 9.2 Pins
 --------
