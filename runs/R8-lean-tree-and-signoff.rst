@@ -135,6 +135,22 @@ Whole sign-off run
     lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
     levels, faults, record
 
+The first failing item of each failed check, as the command printed it
+(cut at 160 characters)::
+
+    FAIL  electrical   7 of 13 items passed, 423 s
+            fail slew/func/SS: 97 pins over; worst u_predictor.u_bank_gate3.u_icg/GCLK 0.4057 ns (at most 0.32), u_predictor.u_bank_gate1.u_icg/GCLK 0.4026 ns (at m
+    FAIL  slack        37 of 42 items passed, 431 s
+            fail setup/func/SS: -0.099037 ns (at least 0), u_read_buffer.lock_beat[0]$_SDFFE_PP0P_/QN to u_read_buffer.lock_id[0]$_SDFF_PP1_/D; 99 of 20325 endpoint
+    FAIL  lvs          6 of 7 items passed, 538 s
+            fail shorts: 1593 shorts: VDD to VSS to _00003_ to _00005_, _07645_ to fb_wdat_data[1], apb_prdata[5] to clknet_0__51042_, fb_cmd_type[2] to net17845, _
+    FAIL  clocks       11 of 16 items passed, 1687 s
+            fail port_skew/func/SS/clk: 0.11888 ns (at most 0.0625), u_read_buffer.rdat_lookup$_SDFF_PP0_/CLK at 0.6898, mean 0.5709; 9 of 1286 port registers over
+    FAIL  drc          3 of 18 items passed, 1890 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (79.80, 30.30) in bajada_cm; stock blocks have none
+    FAIL  routing      3 of 41 items passed, 1934 s
+            fail rules/Corner_Spacing/M2: 3 in /var/cache/bajada-cm/build/signoff/bajada_cm/routing/violations.txt: _04538_ and inst:u_read_buffer.out_data[118]$_DF
+
 Every check of the function and logic groups passed, with gate simulation
 of the synthesized and final netlists (24 of 24), equivalence, the RTL
 match, structure and crossings. Placement, macros, grid, power and IR drop
@@ -178,10 +194,21 @@ script                 result
                        power (18.64 mW), extracted parasitics, typical corner
 =====================  ===========================================================
 
+Pending rows
+============
+
+With the rows of ``signoff/pending`` in place, a partial run
+(``--only electrical,slack,clocks,lvs``) gave::
+
+    OPEN  lvs          6 of 7 items passed, 209 s
+    OPEN  electrical   7 of 13 items passed, 286 s
+    OPEN  slack        37 of 42 items passed, 287 s
+    OPEN  clocks       11 of 16 items passed, 1282 s
+
+The routing and drc rows were not run again after they were written.
+
 Not run
 =======
 
-The ECO stage (``FLOW_ECO = 0``), every repair pass of the detailed router,
-and a second whole run with the pending rows in place (a partial run of
-electrical, slack, clocks and lvs was started for that, see the closing
-note of the issue).
+The ECO stage (``FLOW_ECO = 0``) and every repair pass of the detailed
+router.
