@@ -31,7 +31,7 @@ proc median {values} {
     lindex $values [expr {[llength $values] / 2}]
 }
 
-# Sinks below a gate: flops and SRAM clock pins, through buffers and gates
+# Register sinks below a gate, through buffers and gates
 proc gate_sinks {gate} {
     set sinks {}
     set pending [list [[$gate findITerm GCLK] getNet]]
@@ -48,7 +48,7 @@ proc gate_sinks {gate} {
                 lappend pending [[$inst findITerm GCLK] getNet]
             } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[[$inst getMaster] isBlock] || $pin eq "CLK"} {
+            } elseif {$pin eq "CLK" && ![[$inst getMaster] isBlock]} {
                 lappend sinks "[$inst getName]/$pin"
             }
         }
@@ -112,6 +112,79 @@ set targets [dict create]
 dict for {clock values} $arrivals {
     dict set targets $clock [median $values]
     puts [format "clock %s: %d registers, median arrival %.1f ps" $clock [llength $values] [dict get $targets $clock]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Every SRAM hangs on a clock gate, which the resizer may not size, and the
+# predictor's bank gates drove their pins at up to 406 ps of slew (runs/
+# record R8). Each SRAM gets a chain of buffers from its gate, one at least
+# every 40 um and the last at the pin. An early SRAM gets enough of them to
+# come to sram_lead ahead of the median register, a lead that its 218 ps
+# clock to output covers at the fast corner.
+set sram_lead    100.0
+set sram_spacing 40.0
+set sram_cell BUFx4_ASAP7_75t_[lindex $vt_flavours 0]
+set sram_step 0.0
+set sram_serial 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set pin $name/clk
+    set clock [clock_of $pin]
+    set arrival [clock_arrival $pin]
+    if {$clock eq "" || $arrival eq "" || ![dict exists $targets $clock]} { error "$pin has no clock arrival" }
+    set early [expr {[dict get $targets $clock] - $sram_lead - $arrival}]
+
+    set driver NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { error "$pin has no driver" }
+    set from [$driver getBBox]
+    set to [[$inst findITerm clk] getBBox]
+    set x0 [micron [$from xMin]]
+    set y0 [micron [$from yMin]]
+    set x1 [micron [$to xMin]]
+    set y1 [micron [$to yMin]]
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+
+    # Buffers are spread from the pin back to the gate, at a nominal 20 ps
+    # each until the step is measured on the first chain
+    set by_distance [expr {1 + int($distance / $sram_spacing)}]
+    set by_delay [expr {$early < $balance_slack ? 0 : max(1, round($early / ($sram_step > 0.0 ? $sram_step : 20.0)))}]
+    set planned [expr {max($by_distance, $by_delay)}]
+    set load [get_pins $pin]
+    set wanted $planned
+    set count 0
+    while {$count < $wanted} {
+        set fraction [expr {min(1.0, $count / double($planned))}]
+        set location [list [expr {$x1 + ($x0 - $x1) * $fraction}] [expr {$y1 + ($y0 - $y1) * $fraction}]]
+        insert_buffer -buffer_cell $sram_cell -load_pins $load -location $location \
+            -buffer_name sram_clock_$sram_serial -net_name sram_clock_net_$sram_serial
+        set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] -filter "direction == input"]
+        incr sram_serial
+        incr count
+        if {$sram_step == 0.0 && $by_delay > 1} {
+            estimate_parasitics -placement
+            if {$count == 1} {
+                set first [clock_arrival $pin]
+            } else {
+                set sram_step [expr {[clock_arrival $pin] - $first}]
+                if {$sram_step <= 1.0} { error "an SRAM clock buffer adds $sram_step ps" }
+                set wanted [expr {max($by_distance, round($early / $sram_step))}]
+            }
+        }
+    }
+    puts [format "%-58s %5.1f ps early, %5.1f um from its driver, %2d buffers" $pin $early $distance $count]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts [format "%-58s arrival %6.1f ps" [$inst getName]/clk [clock_arrival [$inst getName]/clk]]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -46,21 +46,26 @@ puts "SRAM clock pins detached: [llength $detached]"
 # Tree
 # ----------------------------------------------------------------------------
 
-# Leaf clusters of up to 30 sinks within 60 um, each driven by a BUFx4, and
-# no BUFx12 below the root. The tree with BUFx8 leaves in clusters of about
-# 8 (1,655 clock buffers, all BUFx8 or BUFx12) ran the idle window at 16.0%
-# and the quarter-load window at 41.7% of full-load standard-cell power on
-# the global-route netlist of R6; this one gave 13.5% and 38.8% after the
-# tree (runs/ record R8).
+# Leaf clusters of up to 20 sinks within 40 um, each driven by a BUFx8. The
+# leaner tree of 30 sinks within 60 um on BUFx4 (runs/ record R8) left 1,309
+# of 9,421 clock pins over the 60 ps slew limit at TT, up to 205 ps. The
+# root nets get no double-spacing rule, because global routing overflowed
+# on them and dropped the rule one net at a time (GRT-0273), each drop a
+# new round of its overflow iterations (runs/ record R9).
 estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_$primary_vt \
-    -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt] \
+    -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt] \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 60 \
-    -sink_clustering_buffer BUFx4_ASAP7_75t_$primary_vt \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_$primary_vt \
+    -apply_ndr none \
     -repair_clock_nets
+
+# The small gated groups get a few BUFx12 branches whose wires reach across
+# the die, and their registers saw up to 180 ps of slew at the slow corner
+repair_clock_nets -max_wire_length 50
 
 # Each detached SRAM goes to the leaf net of the register nearest its pin
 foreach item $detached {
@@ -103,6 +108,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
 
+# The delay cells are freed for hold repair alone. Most misses are on the
+# port inputs, whose minimum delay of 0 counts from the mean register, and
+# a delay cell there replaces two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # A hold repair that runs out of buffers leaves its misses for the reports
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"

@@ -41,6 +41,10 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_passes 10 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# The delay cells are freed for hold repair alone. Most misses are on the
+# port inputs, whose minimum delay of 0 counts from the mean register, and
+# a delay cell there replaces two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl    core size, macros, pins, taps and power grid
+# floorplan.tcl    outline, macros, pins, taps and power grid
 # ============================================================================
 
 source [file dirname [info script]]/open.tcl
@@ -9,16 +9,18 @@ read_verilog $build/synth.v
 link_design $top
 
 # ----------------------------------------------------------------------------
-# Core size
+# Frozen outline
 # ----------------------------------------------------------------------------
 
-set macro_area     9033.0
-set utilization    0.56
-set aspect         1.6
-set core_margin    2.16
-set grid           2.16
+# The outline was derived from the cell area after scan at 56% utilization
+# and frozen with the RTL, so a netlist change no longer moves it
+set die_w        142.560
+set die_h        226.800
+set core_margin  2.160
+set core_w [expr {$die_w - 2 * $core_margin}]
+set core_h [expr {$die_h - 2 * $core_margin}]
 
-# Each DFFHQN becomes the SDFH of the same drive before placement
+set macro_area 9033.0
 set synth_area [cell_area]
 set scan_extra 0
 set flops 0
@@ -32,18 +34,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set scan_area [expr {$synth_area + $scan_extra}]
-set core_area [expr {($scan_area + $macro_area) / $utilization}]
-
-set core_w [expr {ceil(sqrt($core_area / $aspect) / $grid) * $grid}]
-set core_h [expr {ceil($core_w * $aspect / $grid) * $grid}]
-set die_w  [expr {$core_w + 2 * $core_margin}]
-set die_h  [expr {$core_h + 2 * $core_margin}]
 
 puts [format "synthesized cell area  %10.1f um2" $synth_area]
-puts [format "scan flops             %10d (%+.1f um2, x%.3f)" $flops $scan_extra [expr {$scan_area / $synth_area}]]
-puts [format "cell area after scan   %10.1f um2 (x1.08 would give %.1f um2)" $scan_area [expr {1.08 * $synth_area}]]
-puts [format "core area target       %10.1f um2" $core_area]
+puts [format "scan flops             %10d (%+.1f um2)" $flops $scan_extra]
 puts [format "core                   %10.3f x %.3f um" $core_w $core_h]
+puts [format "starting utilization   %10.1f%%" [expr {100 * ($scan_area + $macro_area) / ($core_w * $core_h)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_w $die_h] \

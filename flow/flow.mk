@@ -9,17 +9,14 @@ FLOW_DESIGN   ?= design.json
 FLOW_PERIOD   ?= 1250
 FLOW_SYNTH_VT ?= L R SL
 FLOW_CG_MIN   ?= 4
-FLOW_DENSITY  ?= 0.62
+FLOW_DENSITY  ?= 0.55
 FLOW_ROUTABILITY ?= 1
 FLOW_ECO      ?= 0
 
 # Detailed routing runs alone, at its own pinned thread count, and stops
-# after pass FLOW_DRT_END_ITER, counted from 0. The first pass takes about an
-# hour on this block and the second about as long, so the first whole
-# sign-off run is made on the first pass (runs/ record R8); closing the
-# routing is open.
+# after pass FLOW_DRT_END_ITER, counted from 0, or once it is clean
 FLOW_DRT_THREADS  ?= 12
-FLOW_DRT_END_ITER ?= 0
+FLOW_DRT_END_ITER ?= 30
 
 FLOW_SDC_FILE := constraints/bajada_cm.func.sdc
 FLOW_SDC       = $(if $(wildcard $(FLOW_SDC_FILE)),$(FLOW_SDC_FILE),$(BUILD)/interim.sdc)
@@ -118,9 +115,14 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# A netlist that comes out the same keeps its old date, so that a change
+# that leaves the logic alone (an assertion, a comment) reruns no later stage
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@if [ -f $@ ]; then cp -p $@ $@.previous; else rm -f $@.previous; fi
 	$(FLOW_TIME) $(BUILD)/synth.time env $(FLOW_ENV) FLOW_FILES="$(FLOW_RTL)" $(FLOW_SYNTH_ARGS) \
 	  yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	@if [ -f $@.previous ] && cmp -s $@ $@.previous; then \
+	  touch -r $@.previous $@ $(BUILD)/synth.inputs; echo "synth.v unchanged"; fi
 	@tail -n 25 $(BUILD)/synth_stat.txt
 
 # ----------------------------------------------------------------------------
@@ -211,3 +213,21 @@ flow-check-selftest: $(BUILD)/floorplan.odb $(FLOW_CHECK)
 
 flow-clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Pictures of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures: $(BUILD)/die.png $(BUILD)/routing.png
+
+$(BUILD)/picture_boxes.txt: $(BUILD)/final.odb flow/picture_dump.tcl
+	env PICTURE_DB=$< PICTURE_OUT=$@ openroad -no_init -no_splash -exit -threads 1 flow/picture_dump.tcl > $(BUILD)/picture_dump.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/picture_dump.log; false; }
+
+$(BUILD)/die.png: $(BUILD)/picture_boxes.txt flow/die_picture.py
+	$(FLOW_PYTHON) flow/die_picture.py $< $@
+
+$(BUILD)/routing.png: $(BUILD)/picture_boxes.txt flow/routing_picture.py
+	$(FLOW_PYTHON) flow/routing_picture.py $< $(BUILD)/final.def $@ > $(BUILD)/routing_picture.log

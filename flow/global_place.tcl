@@ -30,7 +30,7 @@ global_connect
 # Global placement
 # ----------------------------------------------------------------------------
 
-set placement_args [list -timing_driven -density $::env(FLOW_DENSITY)]
+set placement_args [list -timing_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1]
 if {$::env(FLOW_ROUTABILITY)} { lappend placement_args -routability_driven }
 utl::teeStringBegin
 global_placement {*}$placement_args

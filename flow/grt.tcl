@@ -37,6 +37,10 @@ set first_hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
+# The delay cells are freed for hold repair alone. Most misses are on the
+# port inputs, whose minimum delay of 0 counts from the mean register, and
+# a delay cell there replaces two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"
 }

@@ -21,8 +21,11 @@ proc read_lefs {} {
     foreach lef [lef_files] { read_lef $lef }
 }
 
+# One free site each side of every cell keeps neighbouring M1 pins apart,
+# because their M2 access vias set off the end-of-line rules when abutted
 proc open_stage {name} {
     read_db $::build/$name.odb
+    set_placement_padding -global -left 1 -right 1
 }
 
 proc micron {value} {

@@ -40,7 +40,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 10.8 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 3.4 -pitch $top_pitch -offset 1.000
@@ -52,6 +52,9 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {5.0 - $top
     -offset [expr {round($m9_offset * 1000) / 1000.0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
+# Each M2-to-M5 stack blocks M3 and M4 under the strap, and the first routing
+# pass left three times the average markers there, so M5 runs at twice the
+# M6 pitch
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 

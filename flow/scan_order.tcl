@@ -23,17 +23,14 @@ proc load_chains {path} {
 
 proc si_driver_net {inst} { [$inst findITerm SI] getNet }
 
-# Buffers left with no load after the rewiring stay in place. Destroying
-# them in the database leaves the timing graph stale (repair_design then
-# crashes), and remove_buffers stops with EST-0104 after the clock balance.
 proc idle_buffers {} {
-    set count 0
+    set idle {}
     foreach inst [$::block getInsts] {
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
         set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL" || ([llength [$out getITerms]] <= 1 && ![llength [$out getBTerms]])} { incr count }
+        if {$out eq "NULL" || ([llength [$out getITerms]] <= 1 && ![llength [$out getBTerms]])} { lappend idle $inst }
     }
-    return $count
+    return $idle
 }
 
 set old_chains [load_chains $build/scan_chains.txt]
@@ -72,9 +69,17 @@ dict for {chain positions} $old_chains {
         if {![dict exists $groups $key]} { lappend order $key }
         dict lappend groups $key $unit
     }
+    # Within a leaf net the latest clock comes first, so that no shift step
+    # goes from an early flop to a later one and needs a hold repair
     set ordered {}
     foreach key $order {
-        foreach unit [dict get $groups $key] { lappend ordered {*}[lindex $unit 1] }
+        set timed {}
+        foreach unit [dict get $groups $key] {
+            set arrival [get_property [get_pins [[lindex $unit 0] getName]/CLK] arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} { set arrival 0.0 }
+            lappend timed [list $arrival $unit]
+        }
+        foreach item [lsort -real -decreasing -index 0 $timed] { lappend ordered {*}[lindex $item 1 1] }
     }
     incr crossings_after [llength $order]
 
@@ -117,4 +122,15 @@ dict for {chain positions} $old_chains {
     }
 }
 close $report
-puts "scan order: leaf-net crossings $crossings_before before, $crossings_after after, [idle_buffers] buffers left without a load"
+# Buffers left without a load by the rewiring go, and so does any buffer
+# that then drives nothing
+set removed 0
+for {set idle [idle_buffers]} {[llength $idle]} {set idle [idle_buffers]} {
+    foreach inst $idle {
+        set out [[$inst findITerm Y] getNet]
+        delete_instance [$inst getName]
+        if {$out ne "NULL" && ![llength [$out getITerms]]} { odb::dbNet_destroy $out }
+        incr removed
+    }
+}
+puts "scan order: leaf-net crossings $crossings_before before, $crossings_after after, $removed idle buffers removed"

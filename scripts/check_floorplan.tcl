@@ -46,8 +46,18 @@ proc judge {ok what detail} {
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
+# A one-row-taller die is the selftest's bad input
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "tall_die"} {
+    set grown [$block getDieArea]
+    $block setDieArea [odb::Rect_create [$grown xMin] [$grown yMin] [$grown xMax] [expr {[$grown yMax] + round(0.27 * $dbu)}]]
+}
+
 set core   [$block getCoreArea]
 set die    [$block getDieArea]
+set die_w  [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_h  [expr {[um [$die yMax]] - [um [$die yMin]]}]
+judge [expr {abs($die_w - 142.56) < 0.001 && abs($die_h - 226.80) < 0.001}] "frozen die 142.56 x 226.80 um" \
+    [format "%.3f x %.3f um, %.1f um2" $die_w $die_h [expr {$die_w * $die_h}]]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]

@@ -81,3 +81,12 @@ max    = 6
 [[goal]]
 figure = "bench_snoop_to_response_cycles"
 max    = 5
+
+# ----------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ----------------------------------------------------------------------------
+
+# Die of 142.56 x 226.80 um: 56% starting utilization at an aspect near 1.6
+[[goal]]
+figure = "die_area_um2"
+max    = 32333
