@@ -223,7 +223,8 @@ may be given in any order.
 The slice sends the four beats of a WRITEBACK on ``sl_wdat`` with the
 request's tag, only after the WRITEBACK has been transferred on ``sl_req``.
 The first beat must be sent at least three cycles after the cycle of that
-transfer. The master does not check this rule. Beats may come in any order,
+transfer. The master has no hardware check of this rule, and the RTL asserts
+it at the port in simulation. Beats may come in any order,
 and beats of different lines may interleave. A beat is matched by its tag
 against the WRITEBACK in the request port register, in the two intake stages
 and in the tracker. A WRITEBACK that waits in the port register for a write

@@ -222,10 +222,12 @@ pipeline keeps to the following rules:
   four at the start of its cycle.
 
 Updates during the clear after reset are dropped without being counted
-(interface, section 6.1). A lookup every two cycles, as in the full-load
-workload, leaves the queue room to drain. Random arrivals at the full-load rate
-can hold the head update behind lookups to its bank and drop about 1.5% of the
-updates, while a quarter load drops none.
+(interface, section 6.1). A lookup every two cycles leaves the queue room to
+drain. Random arrivals at that rate can hold the head update behind lookups to
+its bank and drop about 1.5% of the updates, while a quarter load drops none.
+At the sustained rate of section 5.2 the lookups follow the releases of
+entries and come in short bursts. The full-load workload then drops 7 of its
+4,400 updates (0.16%).
 
 2.4 Tracker entries
 -------------------
@@ -662,8 +664,8 @@ lines start an even number of cycles apart, and a line's reads then fall in
 the other macro from the next line's writes.
 
 Simulation of the RTL gives the lifetimes in the following table. The uncontended
-figures match the budget above. The full-load average is 0.3 cycles above the
-estimate.
+figures match the budget above. With one request every two cycles the average
+is 0.3 cycles above the estimate.
 
 =================================  ======
 case                               cycles
@@ -671,7 +673,7 @@ case                               cycles
 READ, READ_EXCL, uncontended       77
 WRITEBACK, uncontended             77
 CLAIM, KILL, uncontended           70
-average at full load               76.2
+average, a request every 2 cycles  76.2
 =================================  ======
 
 5.2 Result
@@ -684,12 +686,12 @@ so ``ENTRIES`` is 40, the top of the accepted range of 24 to 40. The margin is
 32 / 76.2 = 0.42.
 
 The sustained rate is measured by the testbench's workload run (section 11.3)
-against the locked goal of 500 requests per 1,000 cycles. The workload offers
-exactly one request every two cycles and measures 500.0, so the run shows that
-the master keeps up with the target rate, but not how much margin it has. A
-copy of the workload case that keeps a request waiting at the port saturates
-the master and measures 523.8 requests per 1,000 cycles. That copy is not one
-of the runs of section 11.3.
+against the locked goal of 500 requests per 1,000 cycles. In the measured
+window the slice keeps a request waiting at the port in every cycle, so the
+rate is set by the master alone, against the fabric's fixed 64-cycle round
+trip. The run accepts 4,100 requests in 7,830 cycles, which is 523.6 requests
+per 1,000 cycles, 4.7% above the goal. By the rule above this is an average
+lifetime of 40 / 0.5236 = 76.4 cycles.
 
 5.3 Conditions
 --------------
@@ -849,8 +851,11 @@ buffer holds an update, or the clear after reset runs. Busy comes out of reset
 at 1, so the clear starts at once.
 
 Each region gate is a ``cm_clock_gate`` placed near the clock root. Synthesis
-adds leaf gates on every register bank with an enable. Each predictor bank
-has a leaf gate of its own, enabled by the bank's ``ce_in`` alone. The banks
+adds leaf gates on every register bank with an enable, but not on a bank
+whose synchronous reset takes priority over its enable. Each predictor bank
+has a leaf gate of its own, enabled by the bank's ``ce_in`` alone. The domain
+table has one as well, enabled by the core reset or a table register write,
+because its registers reset synchronously and change at no other time. The banks
 have no reset, so while the core domain is in reset every bank is enabled and
 word 0 is written with zeros in every cycle. The clear after reset then writes
 every word. Data at rest in a macro needs no clock.
@@ -907,35 +912,126 @@ edge that registers a beat, one edge before the beat is written. Every enable
 is set at least one edge before the write it serves.
 
 The intake takes the lowest free entry, so a new entry's number is never above
-the count of entries already live. At quarter load, one request every eight
-cycles, an entry is held between 70 cycles (CLAIM and KILL) and 77 cycles
-(READ, READ_EXCL and WRITEBACK) with little bus waiting (section 5.1), 74.2
-cycles on average. About 9.3 entries are then live and never more than 10, so
-the entries used are 0 to 9, in groups 0 to 2, and seven of the ten groups stay
-gated.
+the count of entries already live. At quarter load (section 7.4), one request
+every 7.64 cycles, an entry is held between 70 cycles (CLAIM and KILL) and 77
+cycles (READ, READ_EXCL and WRITEBACK) with little bus waiting (section 5.1),
+74.2 cycles on average. About 9.7 entries are then live, and the quarter-load
+run uses entries 0 to 10 only. These are in groups 0 to 2, so seven of the ten
+groups stay gated.
 
 7.4 Power runs and ratios
 -------------------------
 
-Three testbench runs give the power figures. They are defined in the following
-table. All three carry the same foreign snoop stream of one snoop every four
-cycles, and the windows stay at their reset values.
+Three testbench runs give the power figures. Their windows are defined in the
+following table. Every window carries a foreign snoop stream of one snoop
+every four cycles at system scope, and the window registers stay at their
+reset values.
 
-=============  ====================================  ===========================
-run            requests                              mix
-=============  ====================================  ===========================
-full load      one every 2 cycles at group scope,    40% READ and READ_EXCL,
-               predictor trained first               20% WRITEBACK, 40% CLAIM
-                                                     and KILL
-quarter load   one every 8 cycles                    as full load
-idle           none                                  none
-=============  ====================================  ===========================
+=============  =============================================  ====================
+window         requests                                       tracker
+=============  =============================================  ====================
+full load      a request waiting at the port in every cycle,  up to 40 entries
+               at the sustained rate of section 5.2 (523.6
+               per 1,000 cycles)
+quarter load   a quarter of the full-load rate (130.9 per     up to 11 entries
+               1,000 cycles), one request every 7 or 8
+               cycles
+idle           none                                           empty
+=============  =============================================  ====================
 
-Each run prints the start and end of its measured window. Power is taken from
-the routed database with extracted parasitics at the sign-off power corner,
-with the activity of that window. Standard-cell power is total power less the
-macros' fixed power of section 8. The idle and quarter-load figures are each
-divided by the full-load figure and held to the targets of section 1.4.
+In both loaded runs the predictor is first trained on 128 lines, and the
+window's requests go to those lines at group scope, in the mix of 40% READ and
+READ_EXCL, 20% WRITEBACK and 40% CLAIM and KILL. Each window opens and
+closes at a request's acceptance, or in the idle run at a fixed cycle, and the
+run prints its start, its end, and its rates of accepted requests and foreign
+snoops. The quarter-load run offers its requests at a fixed rate, taken from
+the full-load figure, so a change of the sustained rate needs new case files.
+
+Power is taken from the routed database with extracted parasitics at the
+sign-off power corner, with the activity of each window. Standard-cell power is
+total power less the macros' fixed power of section 8. The idle and
+quarter-load figures are each divided by the full-load figure and held to the
+targets of section 1.4. ``make power-ratio`` first checks the windows against
+their definitions and fails on any of the following:
+
+* a foreign snoop rate more than 2% away from 250 per 1,000 cycles
+* an idle window that accepts a request
+* a quarter-load rate more than 1% away from a quarter of the full-load rate
+
+The full-load run fails by itself when the slice offers no request in some
+cycle of its window.
+
+The routed netlist of the current layout, with its extracted parasitics,
+gives the figures of the following table for these windows.
+
+=============  ==================  ===========  ======  =====
+window         requests per 1,000  std-cell mW  ratio   limit
+               cycles
+=============  ==================  ===========  ======  =====
+full load      523.6               18.90        100%
+quarter load   131.0               7.55         39.96%  40%
+idle           0                   2.59         13.7%   15%
+=============  ==================  ===========  ======  =====
+
+The quarter-load ratio is 0.04 points under its limit, so a small rise in
+quarter-load activity or a small fall in full-load power would fail it.
+
+7.5 Power by group
+------------------
+
+The standard-cell power of the idle and quarter-load windows is split by group
+in the following table. The figures come from the routed netlist of the
+current layout (``final.v`` with ``final.spef``, built before the domain-table
+gate of section 7.1) with the activity of each window. A group holds the
+internal and switching power of its cells. A buffer of the ungated clock tree
+is shared among the registers and leaf gates below it, and a buffer with a
+region gate below it counts as trunk.
+
+================================================  ===========  =============
+group                                             idle mW      quarter mW
+================================================  ===========  =============
+domain table, 720 ungated flops and their leaves  1.10 (42%)   1.10 (15%)
+other ungated flops (392) and their leaves        0.72 (28%)   0.73 (10%)
+always-on leaf gates, their leaves and flops      0.41 (16%)   0.75 (10%)
+clock trunk and region gates                      0.18 (7%)    0.20 (3%)
+tracker groups 0 to 2                             0.00         1.50 (20%)
+tracker groups 3 to 9                             0.00         0.05 (1%)
+intake, predictor and data-buffer regions         0.00         0.93 (12%)
+snoop-address compares                            0.01         0.42 (6%)
+other logic and APB                               0.06 (2%)    1.79 (24%)
+leakage                                           0.12 (5%)    0.10 (1%)
+total                                             2.59         7.55
+================================================  ===========  =============
+
+The always-on part costs about the same in every window. The growth from idle
+to quarter load comes from the gated regions and their logic. About ten
+entries are live throughout the quarter-load window (section 7.3), so groups 0
+to 2 never sleep and take about 0.5 mW each. Once an entry is live the snoop
+address register is loaded at every snoop, and the compares of all 40 entries
+toggle with it, those of the seven sleeping groups included (0.32 of the
+0.42 mW). The rest of the logic is mostly the data paths of the buffers and
+the intake and the port drivers.
+
+The largest term in both windows was the domain table. Its registers reset
+synchronously ahead of their write enable, so synthesis gave them no leaf gate
+and they took every clock edge, although they change only in reset and at a
+table register write. The leaf gate of section 7.1 now stops them between
+those events. A table write reaches the registers at the same edge as before,
+and no fixed latency changes. The synthesized netlist of the gated RTL has 392
+flops on the ungated clock instead of 1,112. Taking the 1.10 mW out of every
+window, full load included, gives the estimates of the following table. They
+are not yet measured on a layout.
+
+=============  =====================  =========================
+window         ratio, current layout  ratio, domain table gated
+=============  =====================  =========================
+quarter load   39.96%                 about 36.3%
+idle           13.7%                  about 8.4%
+=============  =====================  =========================
+
+The next largest term that the request stream controls is the compare of the
+sleeping groups. Holding the snoop operand of a group at rest while the group
+has no valid entry would save about a further 0.3 mW at quarter load.
 
 8 Memories
 ==========
@@ -990,14 +1086,16 @@ cells, with 9,421 flops and 135 clock gates. The same rule then gives a core
 138.2 um wide and 222.5 um tall. Placed, it reaches a slow-corner setup WNS
 of -36.2 ps with ideal clocks.
 
-The RTL is frozen at that second round. The outline of the frozen design,
-measured by the whole sign-off run of the routed layout (runs/ record R8),
-is given in the following table.
+The RTL is frozen at that second round, and the outline with it. The
+floorplan script sets the die and core of the following table directly, so
+that a later netlist cannot move them, and ``make check-floorplan`` fails on
+any other die (``make check-floorplan-selftest`` shows it failing on a die
+one row taller). The die area of 32,333 um2 is the specification's ceiling.
 
 =================  =======================  ===========
 item               size (um)                area (um2)
 =================  =======================  ===========
-die                142.56 x 226.80          32,332
+die                142.56 x 226.80          32,333
 core               138.24 x 222.48          30,756
 =================  =======================  ===========
 
@@ -1293,11 +1391,15 @@ runs together must take under 40 seconds.
 =====================  =======================================================
 run                    covers
 =====================  =======================================================
-``+test=workload``     full load of section 7.4 after training 128 lines,
-                       prints ``FIGURE requests_per_kcycle`` and its power
-                       window, ``TRAIN_DROPS`` read as 0
-``+test=quarter``      quarter load, power window, ``TRAIN_DROPS`` read as 0
-``+test=idle``         no requests, power window
+``+test=workload``     after training 128 lines, 4,400 requests one every
+                       two cycles with ``TRAIN_DROPS`` read as 0, then the
+                       full load of section 7.4, which prints
+                       ``FIGURE requests_per_kcycle``, its power window and
+                       ``FIGURE train_drops``, and fails if the slice offers
+                       no request in a cycle of the window
+``+test=quarter``      quarter load of section 7.4, power window,
+                       ``TRAIN_DROPS`` read as 0
+``+test=idle``         idle window of section 7.4
 ``+test=latency``      uncontended latencies, prints
                        ``FIGURE request_to_broadcast_cycles`` and
                        ``FIGURE snoop_to_response_cycles``
@@ -1351,35 +1453,50 @@ them one grant at a time, credit counts within 128, free lists that match
 their entries, and no read and write of one macro in one cycle. Every
 assertion is qualified with the raw reset pin of its domain (``rst_n`` or
 ``presetn``) and the synchronized reset, so none is checked while the domain
-is in reset. The rule on the first write beat (interface, section 4.3) is not
-asserted at the port. The testbench's slice keeps it.
+is in reset.
+
+The rule on the first write beat (interface, section 4.3) is asserted at the
+port as ``wdat_first_beat``. A beat fails it when its tag is that of a
+WRITEBACK transferred in the same cycle or in one of the two cycles before.
+The testbench's slice sends the first beat exactly three cycles after the
+transfer, so every run of section 11.3 meets the rule at its limit. Synthesis
+reads the RTL without assertions, and the synthesized netlist is the same
+with and without this one.
 
 The project's own scripts are listed in the following table.
 
-=======================  ======================================================
-script                   checks
-=======================  ======================================================
-``make reset-xcheck``    four-state simulation of the netlist (Icarus) from
-                         unknown registers through the shortest resets; no
-                         control output is unknown in cycles 300 to 399 after
-                         release, and each data output is known while its
-                         valid is high
-``make scan-shift``      chain file against the netlist (clock of each chain,
-                         SI links, every scan flop on one chain), then a random
-                         pattern shifted through every chain with the polarity
-                         traced from the cells
-``make check-floorplan`` placed design against the floorplan and scan targets
-                         (utilization, keep-outs, pin sides, macro orientation,
-                         chains traced port to port, routing layers), in CI
-``make check-sources``   IR feed points of the sign-off configuration against
-                         the floorplan's pads and M9 straps
-``make power-ratio``     idle and quarter-load standard-cell power against full
-                         load (section 7.4)
-``make vt-share``        SLVT share of the standard-cell area
-=======================  ======================================================
+========================  ======================================================
+script                    checks
+========================  ======================================================
+``make reset-xcheck``     four-state simulation of the netlist (Icarus) from
+                          unknown registers through the shortest resets; no
+                          control output is unknown in cycles 300 to 399 after
+                          release, and each data output is known while its
+                          valid is high
+``make scan-shift``       chain file against the netlist (clock of each chain,
+                          SI links, every scan flop on one chain), then a random
+                          pattern shifted through every chain with the polarity
+                          traced from the cells
+``make check-floorplan``  placed design against the floorplan and scan targets
+                          (utilization, keep-outs, pin sides, macro orientation,
+                          chains traced port to port, routing layers), in CI
+``make check-sources``    IR feed points of the sign-off configuration against
+                          the floorplan's pads and M9 straps
+``make power-ratio``      idle and quarter-load standard-cell power against full
+                          load (section 7.4)
+``make vt-share``         SLVT share of the standard-cell area
+``make assert-cases``     the bench case ``wdat_early``, whose slice sends the
+                          write beats of its second WRITEBACK two cycles after
+                          the transfer, must be stopped by ``wdat_first_beat``
+                          with no earlier failure, and a run that ends with
+                          ``BENCH PASS`` fails
+========================  ======================================================
 
 Each was seen to fail once on a bad input (``make netsim-selftest`` repeats
-those of the two simulations).
+those of the two simulations). ``make assert-cases`` fails on a bench built
+without assertions and on a case that keeps the rule. Its case is not one of
+the runs of section 11.3, because sign-off counts a run that fires an
+assertion as failing and takes twelve runs at most.
 
 11.5 Coverage and mutants
 -------------------------
@@ -1389,6 +1506,6 @@ mutants drawn over all modules and 14 of 20 in control logic. From RTL freeze
 on, all runs together must reach 90% of the RTL's lines and of its branches.
 With ``+test=entries`` and the directed cases added to ``scope`` and
 ``resets``, the runs catch 29 of 30 mutants and 20 of 20 in control logic,
-and cover 100% of the lines (1,061) and of the branches (455). The one
+and cover 100% of the lines (1,062) and of the branches (455). The one
 survivor holds an entry's term of a group enable at 1, which keeps that
 group's clock running and changes no output.

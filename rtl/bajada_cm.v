@@ -81,6 +81,7 @@ module bajada_cm #(
 );
 
   localparam GROUPS = ENTRIES / 4;
+  localparam [2:0] CMD_WRITEBACK = 3'd4;
 
   // Chains are stitched after placement
   assign scan_out = 8'd0;
@@ -344,6 +345,7 @@ module bajada_cm #(
   cm_domain_table u_domain_table (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .lookup_pa    (request_line[42:23]),
     .lookup_hit   (region_hit),
     .lookup_group (region_group),
@@ -625,6 +627,15 @@ module bajada_cm #(
   always @(posedge clk) begin
     if (rst_n && !rst) begin
       assert (!(entry_wdat_hit && intake_wdat_hit));
+
+      // First write beat three cycles after its WRITEBACK at the earliest
+      wdat_first_beat: assert (!(sl_wdat_valid &&
+        ((sl_req_valid && sl_req_ready && sl_req_cmd == CMD_WRITEBACK &&
+          sl_req_tag == sl_wdat_tag) ||
+         ($past(sl_req_valid && sl_req_ready && sl_req_cmd == CMD_WRITEBACK, 1) &&
+          $past(sl_req_tag, 1) == sl_wdat_tag) ||
+         ($past(sl_req_valid && sl_req_ready && sl_req_cmd == CMD_WRITEBACK, 2) &&
+          $past(sl_req_tag, 2) == sl_wdat_tag))));
     end
   end
 

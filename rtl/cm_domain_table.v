@@ -5,6 +5,7 @@
 module cm_domain_table (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
   input  wire [19:0] lookup_pa,
   output wire        lookup_hit,
   output wire [3:0]  lookup_group,
@@ -27,6 +28,21 @@ module cm_domain_table (
   wire [15:0] region_match;
 
   // --------------------------------------------------------------------------
+  // Table clock
+  // --------------------------------------------------------------------------
+
+  // Only reset and register writes change the table, so its clock runs for
+  // those alone
+  wire clk_table;
+
+  cm_clock_gate u_table_gate (
+    .clk_in  (clk),
+    .enable  (rst | reg_write),
+    .scan_en (scan_en),
+    .clk_out (clk_table)
+  );
+
+  // --------------------------------------------------------------------------
   // Region registers
   // --------------------------------------------------------------------------
 
@@ -39,7 +55,7 @@ module cm_domain_table (
       reg         valid;
       wire        selected = reg_write & (reg_index[5:2] == region);
 
-      always @(posedge clk) begin
+      always @(posedge clk_table) begin
         if (rst) begin
           base <= 20'd0;
         end else if (selected & (reg_index[1:0] == FIELD_BASE)) begin
@@ -47,7 +63,7 @@ module cm_domain_table (
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge clk_table) begin
         if (rst) begin
           mask <= 20'd0;
         end else if (selected & (reg_index[1:0] == FIELD_MASK)) begin
@@ -55,7 +71,7 @@ module cm_domain_table (
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge clk_table) begin
         if (rst) begin
           valid <= 1'b0;
           group <= 4'd0;

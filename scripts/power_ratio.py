@@ -14,6 +14,14 @@ import time
 RUNS = ("idle", "quarter", "workload")
 FULL_LOAD = "workload"
 
+# Window definitions: every window carries one foreign snoop every four
+# cycles, idle accepts no request, and quarter load offers a quarter of the
+# rate that full load sustains
+SNOOPS_PER_KCYCLE = 250.0
+SNOOP_TOLERANCE = 0.02
+QUARTER_SHARE = 0.25
+QUARTER_TOLERANCE = 0.01
+
 # OpenSTA warnings that leave the window's activity wrong or missing
 VCD_WARNINGS = {
     "STA-1450": "VCD max time is zero",
@@ -62,11 +70,9 @@ def figure(text, name):
 # One run: whole bench, window dump, power
 # ----------------------------------------------------------------------------
 
-def measure(run, args):
+def run_bench(run, args):
     result = {"run": run, "error": None, "seconds": {}}
     prefix = os.path.join(args.build, run)
-
-    # Bench
     code, text, result["seconds"]["bench"] = run_logged(
         [args.bench, "+test=" + run], prefix + ".bench.log", args.timeout)
     if code != 0 or not re.search(r"^BENCH PASS$", text, re.M):
@@ -74,10 +80,39 @@ def measure(run, args):
         return result
     start = figure(text, run + "_start_ns")
     end = figure(text, run + "_end_ns")
-    if start is None or end is None:
-        result["error"] = "bench printed no single %s_start_ns and %s_end_ns" % (run, run)
+    requests = figure(text, run + "_requests_per_kcycle")
+    snoops = figure(text, run + "_snoops_per_kcycle")
+    if None in (start, end, requests, snoops):
+        result["error"] = "bench printed no single window start, end and rates (%s.bench.log)" % run
         return result
-    result["window_ns"] = (start, end)
+    result.update(window_ns=(start, end), requests=requests, snoops=snoops)
+    return result
+
+
+def check_windows(results):
+    for run in RUNS:
+        r = results[run]
+        if r["error"] is not None:
+            continue
+        if abs(r["snoops"] - SNOOPS_PER_KCYCLE) > SNOOP_TOLERANCE * SNOOPS_PER_KCYCLE:
+            r["error"] = "window has %.1f foreign snoops per 1,000 cycles, not %.1f" % (
+                r["snoops"], SNOOPS_PER_KCYCLE)
+    idle, quarter, full = (results[run] for run in ("idle", "quarter", FULL_LOAD))
+    if idle["error"] is None and idle["requests"] != 0:
+        idle["error"] = "window accepts %.1f requests per 1,000 cycles, not 0" % idle["requests"]
+    if quarter["error"] is None:
+        if full["error"] is not None:
+            quarter["error"] = "no full-load rate to take a quarter of"
+        elif abs(quarter["requests"] - QUARTER_SHARE * full["requests"]) > \
+                QUARTER_TOLERANCE * QUARTER_SHARE * full["requests"]:
+            quarter["error"] = "window accepts %.1f requests per 1,000 cycles, not a quarter of %.1f" % (
+                quarter["requests"], full["requests"])
+
+
+def measure(result, args):
+    run = result["run"]
+    prefix = os.path.join(args.build, run)
+    start, end = result["window_ns"]
 
     # Window dump
     vcd = prefix + ".vcd"
@@ -136,11 +171,19 @@ def measure(run, args):
     return result
 
 
-def measure_or_fail(run, args):
+def bench_or_fail(run, args):
     try:
-        return measure(run, args)
+        return run_bench(run, args)
     except Exception as error:
         return {"run": run, "error": "driver stopped: %r" % error, "seconds": {}}
+
+
+def measure_or_fail(result, args):
+    try:
+        return measure(result, args)
+    except Exception as error:
+        result["error"] = "driver stopped: %r" % error
+        return result
 
 
 # ----------------------------------------------------------------------------
@@ -151,9 +194,16 @@ def main():
     args = parse_args()
     os.makedirs(args.build, exist_ok=True)
     limits = {"idle": args.idle_limit, "quarter": args.quarter_limit}
+
+    # The windows are checked against their definitions before any dump
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {run: pool.submit(measure_or_fail, run, args) for run in RUNS}
+        futures = {run: pool.submit(bench_or_fail, run, args) for run in RUNS}
     results = {run: futures[run].result() for run in RUNS}
+    check_windows(results)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {run: pool.submit(measure_or_fail, results[run], args)
+                   for run in RUNS if results[run]["error"] is None}
+    results.update({run: future.result() for run, future in futures.items()})
 
     full = results[FULL_LOAD]
     full_ok = full["error"] is None and full["cell_mw"] > 0
@@ -163,6 +213,7 @@ def main():
         r = results[run]
         limit = limits.get(run)
         window = "%.1f-%.1f" % r["window_ns"] if "window_ns" in r else "-"
+        rates = ["%.1f" % r[key] if key in r else "-" for key in ("requests", "snoops")]
         figures = ["-"] * 4
         if "coverage" in r:
             figures[3] = "%.1f%%" % (100 * r["coverage"])
@@ -183,11 +234,11 @@ def main():
             ratio, verdict = "-", "FAIL"
             if r["error"] is None:
                 fails.append("%s: no full-load figure to divide by" % run)
-        rows.append([run, window] + figures +
+        rows.append([run, window] + rates + figures +
                     [ratio, "-" if limit is None else "%.2f" % limit, verdict])
 
-    header = ["run", "window ns", "total mW", "macro mW", "std-cell mW", "VCD pins",
-              "ratio", "limit", "result"]
+    header = ["run", "window ns", "req/kcycle", "snoop/kcycle", "total mW", "macro mW",
+              "std-cell mW", "VCD pins", "ratio", "limit", "result"]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     print()
     for row in [header] + rows:

@@ -185,6 +185,8 @@ int     stray_rdat_id        = -1;
 longint      window_start    = -1;
 longint      window_count    = 0;
 longint      window_stall    = 0;
+longint      window_dry      = 0;
+longint      window_snoops   = 0;
 bit          window_open     = 1'b0;
 int          latency_request = -1;
 int          latency_snoop   = -1;
@@ -296,6 +298,48 @@ function automatic void live_remove(input int req);
     end
 endfunction
 
+// ----------------------------------------------------------------------------
+// Measured window
+// ----------------------------------------------------------------------------
+
+// A window opens and closes at a request's acceptance or at a case-file line,
+// and counts the requests accepted and the foreign snoops transferred in it
+task automatic window_begin();
+  window_open   = 1'b1;
+  window_start  = cycle;
+  window_count  = 0;
+  window_stall  = 0;
+  window_dry    = 0;
+  window_snoops = 0;
+  $display("FIGURE %s_start_ns %0.3f", test, $realtime);
+endtask
+
+task automatic window_finish();
+  longint cycles;
+  real    requests;
+  real    snoops;
+  window_open = 1'b0;
+  cycles      = cycle - window_start;
+  requests    = 1000.0 * window_count / cycles;
+  snoops      = 1000.0 * window_snoops / cycles;
+  $display("FIGURE %s_end_ns %0.3f", test, $realtime);
+  $display("NOTE %0d requests accepted and %0d foreign snoops in %0d cycles",
+           window_count, window_snoops, cycles);
+  $display("NOTE %0d cycles with the request stalled, %0d with none offered",
+           window_stall, window_dry);
+  $display("FIGURE %s_requests_per_kcycle %0.1f", test, requests);
+  $display("FIGURE %s_snoops_per_kcycle %0.1f", test, snoops);
+
+  // Full load measures the master's own rate, so the slice must offer a
+  // request in every cycle of the window
+  if (test == "workload") begin
+    if (window_dry > 0)
+      fail($sformatf("no request offered in %0d cycles of the full-load window",
+                     window_dry));
+    $display("FIGURE requests_per_kcycle %0.1f", requests);
+  end
+endtask
+
 // ============================================================================
 // Ordering of commands in the fabric
 // ============================================================================
@@ -400,6 +444,9 @@ task automatic accept_request(input int req);
   req_time[req][EV_ACCEPT]  = cycle;
   req_seq[req]              = accept_seq++;
   if (trace) $display("TRACE %0d acc   %s", cycle, req_text(req));
+  if (window_open) window_count++;
+  if (req_flags[req] & FLAG_WINDOW_START) window_begin();
+  if (req_flags[req] & FLAG_WINDOW_END) window_finish();
   tag_req[req_tag[req]]     = req;
   live.push_back(req);
   foreach (wdat_req[index])
@@ -411,7 +458,8 @@ task automatic accept_request(input int req);
       break;
     end
   if (req_cmd[req] != WRITEBACK) return;
-  due = cycle + (knob_write_delay < 3 ? 3 : knob_write_delay);
+  // A delay below 3 breaks the write-data rule, which the master asserts
+  due = cycle + knob_write_delay;
   if (req_flags[req] & FLAG_WB_LATE) due = cycle + WB_LATE;
   beat_order = (req_flags[req] & FLAG_WB_SHUFFLE) ? '{2, 0, 3, 1}
                                                   : '{0, 1, 2, 3};
@@ -484,24 +532,6 @@ task automatic complete_request(input int req, input int status);
       own_req[req_line[req]] == req)
     own_until[req_line[req]] = cycle;
   release_tag(req);
-
-  if (window_open && cycle > window_start) window_count++;
-  if (req_flags[req] & FLAG_WINDOW_START) begin
-    window_open  = 1'b1;
-    window_start = cycle;
-    window_count = 0;
-    window_stall = 0;
-    $display("FIGURE %s_start_ns %0.3f", test, $realtime);
-  end
-  if (req_flags[req] & FLAG_WINDOW_END) begin
-    window_open = 1'b0;
-    $display("FIGURE %s_end_ns %0.3f", test, $realtime);
-    $display("NOTE %0d completions in %0d cycles, %0d with the request stalled",
-             window_count, cycle - window_start, window_stall);
-    if (test == "workload")
-      $display("FIGURE requests_per_kcycle %0.1f",
-               1000.0 * window_count / (cycle - window_start));
-  end
 endtask
 
 task automatic slice_read_beat();
@@ -1165,13 +1195,17 @@ always @(posedge clk) begin
         complete_request(tag_req[sl_rsp_tag], int'(sl_rsp_status));
     end
     if (window_open && sl_req_valid && !sl_req_ready) window_stall++;
+    if (window_open && !sl_req_valid) window_dry++;
     if (sl_req_valid && sl_req_ready) begin
       accept_request(slice_current);
       slice_current = -1;
     end
     if (fb_prsp_valid) fabric_partial();
     check_unanswered();
-    if (fb_snp_valid && fb_snp_ready) fabric_snoop_done();
+    if (fb_snp_valid && fb_snp_ready) begin
+      if (window_open && !fb_snp_own) window_snoops++;
+      fabric_snoop_done();
+    end
     if (!fb_cmd_ready) ready_low = cycle;
 
     // Ordering: foreign commands due now go ahead of the master's

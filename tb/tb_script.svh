@@ -63,6 +63,19 @@ task automatic apb_keep(input logic [11:0] address, input bit compare);
   apb_kept = got;
 endtask
 
+// A read whose value the reference model cannot give, printed as a figure
+task automatic apb_figure(input logic [11:0] address, input string name);
+  logic [31:0] got;
+  bit slverr;
+  bit completed;
+  apb_access(1'b0, address, '0, got, slverr, completed);
+  if (!completed || slverr)
+    fail($sformatf("APB read of %03h: completed %0d, pslverr %0d", address,
+                   completed, slverr));
+  else
+    $display("FIGURE %s %0d", name, got);
+endtask
+
 task automatic apb_check(input bit write, input logic [11:0] address,
                          input logic [31:0] wdata, input int err,
                          input logic [31:0] rdata, input logic [31:0] mask);
@@ -632,6 +645,11 @@ initial begin : script
         apb_keep(address[11:0], 1'b1);
         @(negedge clk);
       end
+      "apb_figure": begin
+        count = $fscanf(fd, "%h %s", address, name);
+        apb_figure(address[11:0], name);
+        @(negedge clk);
+      end
       "memory": begin
         count = $fscanf(fd, "%h %h", address, seed);
         if (mem_seed(address[42:0]) != seed)
@@ -645,6 +663,14 @@ initial begin : script
       "mark": begin
         count = $fscanf(fd, "%s", name);
         $display("FIGURE %s %0.3f", name, $realtime);
+      end
+      "window": begin
+        count = $fscanf(fd, "%s", name);
+        case (name)
+          "start": window_begin();
+          "end":   window_finish();
+          default: fail({"unknown window edge ", name});
+        endcase
       end
       "note": begin
         void'($fgets(rest, fd));
