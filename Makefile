@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/bajada_cm.toml
 THREADS ?= 8
 
-.PHONY: all ci test cases check-cases early check-floorplan check-sources reset-xcheck-synth signoff clean
+.PHONY: all ci test cases check-cases early check-floorplan check-floorplan-selftest check-sources reset-xcheck-synth signoff clean
 
 all: place
 
@@ -41,6 +41,9 @@ include flow/flow.mk
 
 include scripts/netlist_sim.mk
 include scripts/power.mk
+include scripts/assert_cases.mk
+include scripts/power_loads.mk
+include scripts/views.mk
 
 # The four-state reset simulation on the synthesized netlist, for CI
 reset-xcheck-synth: $(BUILD)/synth.v
@@ -51,6 +54,12 @@ early: $(BUILD)/place.odb
 
 check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# A die one row taller must fail the frozen-outline item
+check-floorplan-selftest: $(BUILD)/place.odb scripts/check_floorplan.tcl
+	! CHECK_DB=$(BUILD)/place.odb CHECK_FAULT=tall_die openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan_tall_die.txt 2>&1
+	grep "^FAIL  frozen die" $(BUILD)/check_floorplan_tall_die.txt
 
 # The IR feed points in the sign-off configuration follow the floorplan
 check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
@@ -63,7 +72,18 @@ check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-cases test flow-check early check-floorplan reset-xcheck-synth
+CI_STEPS = check-cases test flow-check early check-floorplan reset-xcheck-synth
+
+ci: $(CI_STEPS)
+
+# Each step again as ci-STEP, for .ci/run to build side by side with make -j.
+# The line of a step is printed only when the step passed.
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+$(addprefix ci-,$(CI_STEPS)): ci-%: %
+	@echo "ci: $* passed"
+
+# The bench and mutant runs share the machine with the flow's 8 threads
+ci-test: THREADS = 6
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -26,10 +26,13 @@ makes the throughput target unreachable. Medium marks a fault that costs
 power, bandwidth or margin, or that needs a rare timing or a sequence that the
 architecture left open.
 
-The last column names the tests that cover each row. All eleven testbench runs
-pass on the current RTL. The three model configurations pass, and each of the
-ten fault configurations stops with its expected error. A row says so where its
-test does not exist yet or has not been run.
+The last column names the tests that cover each row. All twelve testbench runs
+pass on the current RTL, and in run R8, the whole sign-off run, they also pass
+on the synthesized and final netlists. The three model configurations pass, and
+each of the ten fault configurations stops with its expected error. A row says
+so where its test does not exist yet or has not been run. Runs R4 to R8 are the
+implementation runs of the same names in the run records, not rows of this
+table.
 
 2 Findings
 ==========
@@ -148,9 +151,12 @@ listed in the following table.
      - Groups of four, buffer regions clocked only while a beat moves, waits
        in the hold or is read, and gates on the intake stages and on the age
        bits with their entries (7.1, 7.3).
-     - ``make power-ratio`` on the quarter-load run, against 40% of full
-       load. Estimates without a clock tree: 36.8% on the placed netlist,
-       40.2% on the synthesized one. No routed power has been measured.
+     - ``make power-ratio`` on the quarter-load and idle runs, against 40%
+       and 15% of full load. On the final netlist and its extracted
+       parasitics (run R8), quarter load is 39.5% and idle 13.9% of
+       18.64 mW, at the typical corner. That layout has had only its first
+       detailed-routing pass, so the wire loads may change once routing is
+       repaired.
    * - R10
      - With VDD and VSS bumps alternating at 50 um, each bump of a rail
        feeds 5,000 um2. At about 0.74 W/mm2, one feed point a bump gives a
@@ -160,7 +166,11 @@ listed in the following table.
        under each pad, and sign-off takes feed points spread over those
        straps (9.4).
      - Sign-off ir on the routed database, fed at 120 points on the straps
-       under the 15 pads (``make check-sources``). Not yet run.
+       under the 15 pads. In run R8, ``make check-sources`` found the feed
+       points to be the floorplan's, and ir passed with a static drop of
+       1.35% (9.5 mV) at 39.2 mW, against 2.4%. That layout still has the
+       1,593 shorts of its first routing pass, VDD to VSS among them, so ir
+       is to be run again once routing is repaired.
    * - R11
      - The write data goes to both macros of a buffer and their outputs meet
        in a multiplexer, so about 512 wires run beside the stack, with about
@@ -169,8 +179,10 @@ listed in the following table.
      - medium
      - The channel on a buffer's pin side is at least 20 um wide (9.3).
      - CI floorplan check, and global-route overflow at the buffer channels.
-       The first global route had no overflow on any layer, the channels
-       included (runs/ record R5).
+       Global routing had no overflow on any layer, the channels included,
+       in runs R5, R6 and R8. Detailed routing has had only its first pass
+       (runs R7 and R8), and its markers are not counted by channel, so the
+       channels are open at detailed routing.
    * - R12
      - Tracker group 3 is gated after its entries are released, and then
        ``rst_n`` is asserted. The resets are synchronous, so the group's
@@ -182,8 +194,8 @@ listed in the following table.
        (6.2).
      - ``+test=resets`` with a core reset in mid-traffic passes. The
        four-state reset simulation (``make reset-xcheck``) passes on the
-       synthesized netlist and fails with tracker group 0's gate enable tied
-       low.
+       synthesized netlist, passes on the final netlist in run R8, and fails
+       with tracker group 0's gate enable tied low.
    * - S1
      - Slices A and B share line X and both send CLAIM. A is ordered first,
        retries B, kills B's copy and then modifies X. After A's window, B's
@@ -448,11 +460,10 @@ sign-off mutant flow are listed in the following table.
        failed, which blocked the mutant check.
      - medium
      - The training write uses a constant part-select for each lane.
-     - ``+test=scope`` training cases pass on the RTL. The mutant check now
-       runs and catches 21 of 30 mutants over all modules, short of the bar
-       of 26, and 17 of 20 in control logic against 14. The survivors need
-       directed testbench cases. No result of the gate-level runs is
-       recorded yet.
+     - ``+test=scope`` training cases pass on the RTL. In run R8, the whole
+       sign-off run, the mutant check passed, and gate simulation passed
+       all 24 runs, the twelve testbench runs on each of the synthesized and
+       final netlists.
    * - T6
      - The workload run offers exactly one request every two cycles, so it
        measures 500.0 requests per 1,000 cycles whatever the capacity above
