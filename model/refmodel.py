@@ -274,6 +274,7 @@ class Request:
         self.cur_scope = None
         self.cur_group = 0
         self.retries = 0
+        self.too_small = 0
         self.protect = []
         self.lost = False
         self.final = None
@@ -803,6 +804,7 @@ class System:
                 request.cmd_plan = (t + self.regs.backoff(request.retries)
                                     + RESEND_DELAY)
             else:
+                request.too_small += 1
                 request.cur_scope, request.cur_group = SYSTEM, 0
                 request.cmd_plan = t + RESEND_DELAY
             return
@@ -1667,11 +1669,12 @@ def build_apb():
     run.apb_read(A_STATUS)
 
     run.note("domain-table regions")
-    upper_a, upper_b, upper_c = 0x12340, 0x12348, 0x2A000
+    upper_a, upper_b, upper_c, upper_d = 0x12340, 0x12348, 0x2A000, 0x3C5A0
     regions = (
         (0, upper_a, 0xFFFF0, 4),
         (1, upper_b, 0xFFFF8, 6),
         (2, upper_c, 0xFFFFF, 1, 0),
+        (9, upper_d, 0xFFFF0, 10),
         (15, 0, 0, 7),
     )
     for entry in regions:
@@ -1680,6 +1683,10 @@ def build_apb():
         run.apb_write(region_base(region), base)
         run.apb_write(region_base(region) + 4, mask)
         run.apb_write(region_base(region) + 8, (valid << 31) | group)
+
+    # Region 15 is written after region 9, so a table write that disturbs
+    # another region's group shows here and in the group of the request
+    run.apb_read(region_base(9) + 8)
     cases = [
         run.fresh_line(upper=upper_a, home=4),
         run.fresh_line(upper=upper_b, home=4),
@@ -1687,10 +1694,14 @@ def build_apb():
         run.fresh_line(upper=upper_c, home=7),
         run.fresh_line(upper=upper_c, home=2),
         run.fresh_line(upper=0x00777, home=7),
+        run.fresh_line(upper=upper_d | 0x9, home=10),
     ]
     for line in cases:
-        run.request(READ, line)
+        request = run.request(READ, line)
         run.wait(4)
+    assert (request.scope, request.group) == (GROUP, 10), \
+        f"{run.name}: tag {request.tag} not group 10 of region 9"
+
     run.note("predictor ahead of the domain table")
     for line in cases:
         run.request(CLAIM, line)
@@ -1970,6 +1981,20 @@ def build_entries():
         run.knob("cmd_ready", 1)
         run.wait(4)
         completed(run, writes + [claim])
+
+    # Homes on the other chip make every chip-scope claim too small. At
+    # seven cycles apart no other command is sent between a response and
+    # its resend, so the bench holds each resend to the shortest delay. The
+    # long system window keeps every entry taken until the last claim is in.
+    run.note("SCOPE_TOO_SMALL in every entry, each resend alone")
+    run.apb_write(A_WINDOW_SYSTEM, 255)
+    claims = [run.request(CLAIM, run.fresh_line(home=8 + number % 8), gap=7)
+              for number in range(ENTRIES)]
+    run.wait(4)
+    run.apb_write(A_WINDOW_SYSTEM, 8)
+    for claim in claims:
+        assert claim.scope == CHIP and claim.too_small == 1, \
+            f"{run.name}: tag {claim.tag} not too small once at chip scope"
     finish(run)
     return run
 

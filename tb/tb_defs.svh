@@ -59,6 +59,7 @@ localparam int     LINE_SLOTS   = 32;
 localparam int     DUT          = 0;
 localparam int     REQ_LATENCY  = 5;
 localparam int     SNP_LATENCY  = 2;
+localparam int     RESEND_DELAY = 4;
 localparam int     MAX_REQUESTS = 8192;
 localparam int     POOL         = 512;
 localparam int     MAX_FOREIGN  = 512;

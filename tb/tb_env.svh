@@ -650,6 +650,7 @@ task automatic fabric_command();
   int group;
   longint elapsed;
   longint need;
+  longint between;
   id    = int'(fb_cmd_id);
   line  = fb_cmd_addr;
   ctype = int'(fb_cmd_type);
@@ -672,10 +673,13 @@ task automatic fabric_command();
       if (scope != SYSTEM)
         fail($sformatf("%s resent at scope %0d after SCOPE_TOO_SMALL",
                        req_text(req), scope));
-      if (ready_low < req_last_crsp[req] &&
-          elapsed > 12 + (cmd_total - req_cmd_mark[req]))
-        fail($sformatf("%s resent %0d cycles after SCOPE_TOO_SMALL",
-                       req_text(req), elapsed));
+      // Every other command sent since the response can have gone ahead,
+      // so each one lengthens the limit by a cycle
+      between = cmd_total - 1 - req_cmd_mark[req];
+      if (elapsed < RESEND_DELAY ||
+          (ready_low < req_last_crsp[req] && elapsed > RESEND_DELAY + between))
+        fail($sformatf("%s resent %0d cycles after SCOPE_TOO_SMALL, %0d commands between",
+                       req_text(req), elapsed, between));
     end else begin
       if (scope != req_cur_scope[req] ||
           (scope == GROUP && group != req_cur_group[req]))
