@@ -20,11 +20,13 @@ set setup_margin 10
 # Clock nets held to M5 and M6 overflowed: every leaf stacks vias through the
 # M5 straps. M2 and M3 carry the pin access, and with only 15% of them held
 # back the detailed router left 58,000 violations there after its first
-# pass, so they keep 30% and 20%.
+# pass, so they keep 30% and 20%. M4 to M7 keep 5%: at 15% the first route
+# of the spread placement overflowed over the read-buffer SRAMs, where the
+# east channel's nets cross on M6 alone (runs/ record R9).
 set_routing_layers -clock M4-M7
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.05
 global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion_first.rpt -verbose
 estimate_parasitics -global_routing
 set first_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
