@@ -72,7 +72,7 @@ check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS = check-cases test flow-check early check-floorplan reset-xcheck-synth
+CI_STEPS = check-cases test assert-cases flow-check early check-floorplan check-floorplan-selftest reset-xcheck-synth
 
 ci: $(CI_STEPS)
 

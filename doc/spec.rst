@@ -1165,7 +1165,11 @@ buffer outputs over the macros     512 wires of the two output buses against abo
 --------------------------
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that
-also cross the macros' M4 supply stripes, and M7, M8 and M9 straps.
+also cross the macros' M4 supply stripes, and M7, M8 and M9 straps. The M5
+straps run at 10.8 um, twice the M6 pitch, because every M2 rail stacks a via
+to each M5 strap it crosses, and the stacks take M3 and M4 tracks from the
+pin access below. The first routing pass of run R8, with M5 at 5.4 um, left
+three times the average router markers under the straps.
 
 The limit of 3% at 1.25 times full-load power is checked at full-load power.
 Static drop scales with current, so the limit there is 3% / 1.25 = 2.4% of
@@ -1184,21 +1188,33 @@ fixed power of section 8.
 --------------
 
 The clock enters at the north centre. The region gates stand near the root,
-and the tree is routed on M5 and M6 with its wire parasitics set for those
-layers. The tree builder balances gated branches coarsely, so buffers are
-added ahead of each clock gate whose registers arrive early against the
-median of their clock. An SRAM is taken off the tree before it is built only
-where its clock net also clocks flops, and is then hung on the leaf net of its
-nearest flop. In this design every SRAM shares its net only with clock gates
-and stays on it.
+and the tree is routed on M4 to M7. The plan put its trunk on M5 and M6, but
+clock nets held to those two layers overflowed global routing, because every
+leaf stacks vias through the M5 straps (runs/ record R5). Wire parasitics of
+the tree are still estimated for M5.
 
-The leaves are clusters of up to 30 registers within 60 um, each driven by a
-BUFx4, with BUFx8 and BUFx12 only above them. The clock tree is most of the
-idle power: with leaf clusters of about eight registers on BUFx8 (1,655
-clock buffers) the idle and quarter-load windows came to 16.0% and 41.7% of
-full-load standard-cell power, over their bars, and with these
-leaves (1,200 clock buffers) to 13.5% and 38.8% (targets of section 1.4;
-runs/ records R6 and R8).
+The leaves are clusters of up to 20 registers within 40 um, each driven by a
+BUFx8, and every clock wire longer than 50 um is buffered. With leaves of 30
+registers within 60 um on BUFx4 (run R8), 1,309 of 9,421 clock pins were
+over the 60 ps slew limit at TT. The root nets carry no double-spacing rule,
+because global routing overflowed on them and dropped the rule one net at a
+time.
+
+The tree builder balances gated branches coarsely, so buffers are added ahead
+of each clock gate whose registers arrive early against the median of their
+clock. Every SRAM hangs on a clock gate, and each gets a buffer at its clock
+pin, and one every 40 um back to its gate, because the predictor's bank gates
+drove their SRAMs at up to 406 ps of slew in run R8. An early SRAM gets
+enough buffers to arrive 100 ps ahead of the median register, a lead that
+its clock-to-output time covers at the fast corner.
+
+Within each leaf net the scan chain runs from the latest clock to the
+earliest, so that no shift step needs a hold repair, and the buffers that the
+reordering leaves without a load are removed. Hold repair may use the
+``HB*xp67`` delay cells. Most hold repair is on port inputs, because their
+minimum input delay of 0 counts from the register nearest the mean clock
+arrival (section 10), and every port register clocked after that one needs
+the difference as delay. Run R9 gives the figures of the tree and its power.
 
 10 Timing constraints
 =====================

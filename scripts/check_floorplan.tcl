@@ -49,7 +49,7 @@ proc judge {ok what detail} {
 # A one-row-taller die is the selftest's bad input
 if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "tall_die"} {
     set grown [$block getDieArea]
-    $block setDieArea [odb::Rect_create [$grown xMin] [$grown yMin] [$grown xMax] [expr {[$grown yMax] + round(0.27 * $dbu)}]]
+    $block setDieArea [odb::new_Rect [$grown xMin] [$grown yMin] [$grown xMax] [expr {[$grown yMax] + round(0.27 * $dbu)}]]
 }
 
 set core   [$block getCoreArea]

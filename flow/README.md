@@ -1,4 +1,4 @@
-# bajada_cm physical flow, RTL to detailed placement
+# bajada_cm physical flow, RTL to GDS
 
 ## 1. Design
 
@@ -40,10 +40,10 @@ The make variables below can be set on the command line.
 | `FLOW_PERIOD` | 1250 | delay target of the mapping, in ps |
 | `FLOW_SYNTH_VT` | `L R SL` | flavours that mapping may use |
 | `FLOW_CG_MIN` | 4 | least flops behind an inferred clock gate |
-| `FLOW_DENSITY` | 0.62 | target density of global placement |
+| `FLOW_DENSITY` | 0.55 | target density of global placement |
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
 | `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stage, which run alone |
-| `FLOW_DRT_END_ITER` | 0 | last pass of the detailed router, counted from 0, in the route and ECO stages |
+| `FLOW_DRT_END_ITER` | 30 | last pass of the detailed router, counted from 0, in the route and ECO stages; the router stops earlier once clean |
 | `FLOW_ECO` | 0 | 1: the final database comes from the ECO stage |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
@@ -86,17 +86,18 @@ netlist had not ended after 40 minutes, and without them it takes about one.
 
 ## 3. Floorplan
 
-### 3.1 Core size
+### 3.1 Outline
 
-The core area is sized from the synthesized standard-cell area after the
-scan swap. The swap replaces each `DFFHQNxN` by the wider `SDFHxN`, and the
-script adds the exact difference instead of a flat 8%. The core is then
+The outline is frozen: `floorplan.tcl` sets a die of 142.56 x 226.80 um
+with a 2.16 um margin to the core (138.24 x 222.48 um), and
+`make check-floorplan` fails on any other die. The size was derived once,
+from the synthesized standard-cell area after the scan swap, as
 
     core area = (cell area after scan + 9,033 um2 of SRAM) / 0.56
 
 with a height of 1.6 times the width, both rounded up to 2.16 um (eight rows
-and 45 M4 tracks). The die adds 2.16 um on every side. The figures of the
-latest run are given in section 8.
+and 45 M4 tracks). The script still reports the starting utilization of the
+current netlist.
 
 ### 3.2 SRAM macros
 
@@ -153,7 +154,7 @@ below. Offsets count from the core's lower left corner.
 | Layer | Direction | Width (um) | Pitch (um) | Role |
 |---|---|---|---|---|
 | M1, M2 | horizontal | 0.018 | 0.54 | rails on the rows |
-| M5 | vertical | 0.120 | 5.4 | pairs, also over the SRAMs, joined to their M4 supply stripes |
+| M5 | vertical | 0.120 | 10.8 | pairs, also over the SRAMs, joined to their M4 supply stripes; twice the M6 pitch, because each M2-to-M5 via stack blocks M3 and M4 below |
 | M6 | horizontal | 0.288 | 5.4 | pairs |
 | M7 | vertical | 0.544 | 10.8 | pairs |
 | M8 | horizontal | 1.6 | 10.0 | pairs |
@@ -209,7 +210,9 @@ held `scan_out` low and SI low are removed, and the order is written to
 ### 5.3 Steps and timing
 
 Global placement is timing driven and routability driven at a target
-density of 0.62. `repair_design` then fixes slew, capacitance and fanout,
+density of 0.55, with one free site each side of every cell in global and
+detailed placement (`open_stage` sets the padding for every stage), so that
+neighbouring M1 pins keep their M2 access vias apart. `repair_design` then fixes slew, capacitance and fanout,
 and `detailed_placement` and `optimize_mirroring` legalize the result,
 which `check_placement` must pass.
 
@@ -230,8 +233,10 @@ platform's 51 ohm/um.
 
 ### 6.1 Clock tree
 
-`cts.tcl` builds the tree with a BUFx12 root, BUFx4 to BUFx12 in the tree
-and sink clustering, all in the first flavour (LVT). An SRAM whose clock net
+`cts.tcl` builds the tree with a BUFx12 root, BUFx4 to BUFx12 in the tree,
+and leaf clusters of up to 20 sinks within 40 um on BUFx8, all in the first
+flavour (LVT), with no double-spacing rule on the root nets. Every clock
+wire over 50 um is then buffered (`repair_clock_nets -max_wire_length 50`). An SRAM whose clock net
 also clocks flops would be taken off before the tree and hung on its nearest
 flop's leaf net afterwards. Here every SRAM shares its net only with clock
 gates, so all stay on their nets.
@@ -240,22 +245,31 @@ The tree builder balances gated branches coarsely. `clock_balance.tcl`
 reads the median register arrival of each clock and adds BUFx2 cells ahead
 of each clock gate whose sinks arrive more than 15 ps early, region gates
 first and then the leaf gates below them. The delay of one buffer is
-measured on the first gate that gets one.
+measured on the first gate that gets one. Before that, every SRAM clock
+pin gets a BUFx4 at the pin and one every 40 um back to its gate, and an
+SRAM more than 100 ps ahead of the median register gets enough of them to
+come to that lead.
+
+`scan_order.tcl` then reorders each chain leaf net by leaf net, within a
+leaf net from the latest clock to the earliest, and removes the buffers that
+the rewiring leaves without a load.
 
 The SDC is then read again with `::clock_tree_built` set, so the clocks are
 propagated and the port delays count from the new mean arrival. Setup is
 repaired with a 10 ps margin and hold with a 5 ps margin at both corners in
-one session. A hold repair that runs out of buffers is reported, and the
+one session. Hold repair may use the `HB*xp67` delay cells, which the other
+repairs may not. A hold repair that runs out of buffers is reported, and the
 stage goes on.
 
 ### 6.2 Routing
 
-`grt.tcl` routes with signals on M2 to M7 and clocks on M4 to M7, with 15%
-of each layer held back. Holding the clock to M5 and M6 did not converge:
+`grt.tcl` routes with signals on M2 to M7 and clocks on M4 to M7, holding
+back 30% of M2, 20% of M3 and 5% of M4 to M7. At 15% on M4 to M7, the
+spread placement overflowed over the read-buffer SRAMs (run R9). Holding the clock to M5 and M6 did not converge:
 every leaf stacks vias through the M5 straps. Timing is then repaired on
 the global-route parasitics and routed again incrementally. `drt.tcl` runs
-the detailed router up to pass `FLOW_DRT_END_ITER` (counted from 0), so that
-a run ends in a known time with its violations reported, and saves
+the detailed router up to pass `FLOW_DRT_END_ITER` (counted from 0) or until
+it is clean, with its violations reported, and saves
 `drt.odb`. `fill.tcl` then places decap and filler cells of every threshold
 flavour, since each gap takes the flavour of its neighbours, and writes
 `route.odb`.
