@@ -95,7 +95,7 @@ ci-test: THREADS = 6
 # to the command, for instance --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 2
-SIGNOFF_OWN   = check-sources reset-xcheck scan-shift vt-share signoff-power-ratio
+SIGNOFF_OWN   = check-sources check-floorplan reset-xcheck scan-shift vt-share signoff-power-ratio
 
 .PHONY: signoff-command signoff-power-ratio
 
