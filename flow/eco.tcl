@@ -39,6 +39,7 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 10 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 # The delay cells are freed for hold repair alone. Most misses are on the
