@@ -1099,8 +1099,11 @@ die                142.56 x 226.80          32,333
 core               138.24 x 222.48          30,756
 =================  =======================  ===========
 
-In that layout the standard cells take 9,166 um2 (run R8), and the cells,
-taps and macros together fill 59.7% of the core.
+In the layout of run R9 the standard cells take 9,193 um2. Placement
+spreads them at a target density of 0.55, with one free site each side of
+every cell, because the denser placement of run R8 (0.62, no padding) left
+the corners beside the buffer SRAMs nearly empty and 50,314 router markers
+in a dense band through the centre, most of them on M2 and M3 pin access.
 
 9.2 Pins
 --------

@@ -11,8 +11,9 @@ from the run's own reports in its build folder. Slack is the slow corner
 (SS, 5% OCV, 10% on the SRAM macros, 35 ps setup uncertainty), with ideal
 clocks up to placement and propagated clocks after the tree. Hold is the
 worse of the slow and fast corners. Every run used 8 threads, but for the
-detailed routing of R7 and R8 (12 threads) and the tree and global routing
-of R8 (3 threads).
+detailed routing of R7, R8 and R9 and R9's ECO stage (12 threads) and the
+tree and global routing of R8 (3 threads). R9 was built by ``make`` in a
+clean checkout of its commits.
 
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 run    RTL                     stage reached  WNS (ps)  TNS (ps)  hold     overflow    DRC      std-cell area
@@ -34,9 +35,17 @@ R8     second round, d2d5256   clock tree     9.8       0         -6.9     1.09%
 R8     second round, d2d5256   global route   -18.9     -32.7     -6.9     0 (GRT)     not run  9,166 um2
 R8     second round, d2d5256   routed,        -99.0     -2,192    -9.8     0 (GRT)     50,314   9,166 um2
                                extracted
+R9     table gate, 94aceb2     placement      -59.7     -4,453    not run  0.72%       not run  8,524 um2
+R9     table gate, 94aceb2     clock tree     1.1       0         1.3      0.72%       not run  9,169 um2
+R9     table gate, 94aceb2     global route   -13.4     -73.2     -0.4     0 (GRT)     not run  9,182 um2
+R9     table gate, 94aceb2     routed to the  -115.2    -5,398    -9.3     0 (GRT)     0        9,182 um2
+                               end, extracted
+R9     table gate, 94aceb2     ECO, routed,   -89.0     -223      4.5      0 (GRT)     0        9,193 um2
+                               extracted
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
 stopped (runs/ records R5 and R7). R8 was routed with its first pass alone,
-and its last row is the whole sign-off run of that layout. The records of the runs are in the files beside this
-one.
+and its last row is the whole sign-off run of that layout. R9 routed to the
+end with no marker left, and its last row is the layout of its whole
+sign-off run. The records of the runs are in the files beside this one.

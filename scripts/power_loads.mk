@@ -2,7 +2,7 @@
 # power_loads.mk    block power table and IR drop margin
 # ============================================================================
 
-LOADS_BUILD ?= build/h2
+LOADS_BUILD ?= build/loads
 LOADS_OUT    = $(LOADS_BUILD)/power_table
 LOADS_SDC   ?= constraints/bajada_cm.func.sdc
 LOADS_JOBS  ?= 3
