@@ -20,8 +20,9 @@ specification* and *Bajada-cm coherence master: interface*, cited below as
 
 The layout handed off is that of run R9, built by the flow of commit
 0b8a123 from the RTL of commit 94aceb2. Its whole sign-off run
-ends with @R9:signoff_verdict@. Only a line that reads SIGNOFF PASS signs the
-block off.
+ends with SIGNOFF FAIL, so the block is not signed off. Only a line that
+reads SIGNOFF PASS signs the block off, and the misses of run R9 are listed
+in the README and in ``signoff/pending``.
 
 A figure measured on a layout names its run. Rules, budgets, port counts, the
 outline and the bump pattern do not depend on the layout, and each cites the
@@ -141,7 +142,7 @@ bumps directly and has no level below it, so it takes the whole limit. None of
 the 3% is left for the top level.
 
 Sign-off measures the static drop at its full-load power figure, which was
-@R9:ir_power_mw@ mW in run R9. ``make ir-margin`` scales the drop of each rail
+40.0 mW in run R9. ``make ir-margin`` scales the drop of each rail
 by 1.25 and holds it against 3%. The results of run R9 are given in the
 following table.
 
