@@ -34,9 +34,9 @@ hierarchy has nothing to judge and no own script stands in for it.
 ## RTL
 
 The RTL was frozen at commit `d2d5256` and changed once since, at commit
-`94aceb2`, for a reason from a report: the power of the idle window, broken
-down by group on the routed netlist of run R8, was 42% the 720 flops of the
-memory-domain table, which take every clock edge although they change only
+`94aceb2`, for a reason from a report: broken down by group on the routed
+netlist of run R8, 42% of the idle window's standard-cell power went to the
+720 flops of the memory-domain table, which take every clock edge although they change only
 on reset and register writes. They now run on a clock gate of their own
 (specification, section 7.5). The same commit adds the port assertion of the
 three-cycle write-data rule. The outline is frozen at a die of 142.56 x
@@ -155,6 +155,8 @@ Open, each sign-off miss with its row in `signoff/pending`:
   (specification, section 11.5).
 - The workload drops 7 of its 4,400 training updates at sustained load, and
   no check bounds that figure.
+- Release 1.0 has not been made: no `signoff run --release` has been run,
+  and no tag v1.0 exists.
 - `duplicates` lists the credit-grant sequencer and the lowest-first picker
   as repeated RTL, and the corner-loading lines of the view scripts.
 

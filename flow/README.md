@@ -314,7 +314,7 @@ pin disconnected, and a VSS shape connected to nothing.
 ## 8. Run time
 
 The run times on 8 threads are listed below, from the runs of records R3
-to R8; detailed routing ran on 12 threads.
+to R9; detailed routing and the ECO stage ran on 12 threads.
 
 | Stage | Time |
 |---|---|
@@ -324,10 +324,11 @@ to R8; detailed routing ran on 12 threads.
 | Repair and detailed placement | 1.9 min |
 | Clock tree, balance, chain order and repair | 12.0 min (R6), 18.9 min with 10,079 hold buffers (R5) |
 | Global routing and repair | 10.3 min |
-| Detailed routing | first pass alone 52.2 min on 12 threads at 28.3 GB (R8); 89.5 min on 8 threads (R5) |
+| Detailed routing | 57.9 min to a clean route in 10 passes on 12 threads at 16.1 GB (R9); the first pass alone took 52.2 min at 28.3 GB in R8 |
+| ECO stage (repair, placement, incremental routing, fill) | 32.5 min on 12 threads at 17.9 GB (R9) |
 | Fill | 29 s |
 | Finish (database, netlists, extraction, reports) | 4.5 min |
-| Whole `signoff run` beside the own scripts | 40 min |
+| Whole `signoff run` beside the own scripts | 49 min (R9) |
 | `flow-check` sessions | 2.7 min |
 | `flow-check-selftest` | 20 min |
 
@@ -337,50 +338,42 @@ end at a congestion of 1.05 to 1.2 without reaching the placer's target.
 
 ## 9. Results
 
-The placement figures below come from the run of record R4, the later
-stages from record R8. Each run's record in `runs/` has the rest.
+The figures below come from the run of record R9, built by `make` at the
+pinned thread counts. Each run's record in `runs/` has the rest.
 
 | Figure | Value |
 |---|---|
-| Cells after synthesis (Yosys, SRAMs included) | 55,180 |
-| Synthesized cell area | 7,352 um2 |
+| Cells after synthesis (Yosys, SRAMs included) | 55,842 |
+| Synthesized cell area | 7,391 um2 |
 | Scan flops | 9,417 in 8 chains (7 x 1,337 on `clk`, 58 on `pclk`) |
-| Inferred clock gates | 117 |
-| Core | 138.24 x 222.48 um (30,756 um2) |
-| Die | 142.56 x 226.80 um |
-| Instances after placement | 62,044 |
-| Cell area after placement | 8,360 um2 |
-| Utilization (cells, taps and SRAMs over the core) | 57.1% |
-| Global placement overflow, congestion, overflowed tiles | 0.100, 1.10, 1.09% |
-| Slow-corner setup WNS, TNS at placement (ideal clocks) | -63.2 ps, -4,554 ps |
-| Clock buffers, balance buffers | 1,186, 29 |
-| Slow setup WNS after the tree | 9.8 ps |
-| Global-route overflow | none |
-| After global routing: slow setup WNS, slow and fast hold WNS | -18.9 ps, -2.5 ps, -6.9 ps |
-| Cell area after global routing | 9,166 um2 |
-| Router markers after the first pass | 50,314 |
-| Extracted, sign-off: setup WNS at SS, hold WNS at FF | -99.0 ps, -9.8 ps |
-| Mean `clk` arrival at the registers, SS | 571 ps |
-
-The worst path at placement runs from `u_fabric_port.crsp_id[1]` through the
-ID compare of the tracker entries to an entry's count, 22 cells deep.
+| Core, die | 138.24 x 222.48 um, 142.56 x 226.80 um (frozen) |
+| Cell area after placement, utilization | 8,524 um2, 57.6% |
+| Global placement overflow, congestion, overflowed tiles | 0.098, 1.03, 0.72% |
+| Slow-corner setup WNS, TNS at placement (ideal clocks) | -59.7 ps, -4,453 ps |
+| Hold cells after the tree | 2,458 (2,457 `HB4xp67`, 1 `BUFx2`) |
+| Slow setup WNS, fast hold WNS after the tree | 1.1 ps, 1.3 ps |
+| Global-route overflow, wirelength | none, 1,183,636 um |
+| After global routing: slow setup WNS, fast hold WNS | -13.4 ps, -0.4 ps |
+| Detailed routing | clean after 10 passes (35,337, 10,376, 9,176, 487, 95, 8, 2, 1, 1, 0) |
+| Extracted before the ECO: setup WNS at SS, hold WNS at FF | -115.2 ps (158 endpoints), -9.3 ps |
+| ECO stage | 272 new or resized cells, 570 nets rerouted, clean after 5 passes |
+| Extracted after the ECO: setup WNS at SS, hold WNS at FF | -89.0 ps (5 endpoints), +4.5 ps |
+| Cell area after the ECO | 9,193 um2 |
+| Mean `clk` arrival at the registers, SS, TT, FF | 631, 463, 370 ps |
 
 ## 10. Open items
 
 The following were not done in this flow or were not checked by it.
 
-- Detailed routing runs its first pass alone and leaves about 50,000
-  markers, mostly end-of-line keep-out, shorts and spacing on M2 and M3
-  (records R7 and R8). Pin access needs a fix judged on that pass, such as
-  cell padding, a lower placement density or more of M3 held back.
-- `eco.tcl` has not run.
-- The BUFx4 leaves give clock slews up to 205 ps at TT, over sign-off's 60
-  ps. The four predictor bank gates drive their SRAMs at up to 406 ps: the
-  tree builder skips one-sink nets and the gates are not on the resizer's
-  list.
-- The clock routes on M4 to M7, not on the M5 and M6 trunk of the
-  specification, because M5 and M6 alone did not route (record R5).
-- Buffers left without a load by the chain reorder (147 in R8) stay in
-  the database. Destroying them in odb made `repair_design` crash, and
-  `remove_buffers` stopped with EST-0104.
+- The ECO stage runs once. Its slew repair sizes new buffers on wire-load
+  models, and one of them left setup at SS 89.0 ps short on 5 endpoints. A
+  second round with the routed parasitics of the first was not run, and the
+  global-route setup margin (10 ps) has not been set from the measured
+  drift of about 100 ps between global routing and extraction.
+- 36 pins stay over the 320 ps slew limit at SS, the worst on the wire from
+  the port `fb_wdat_data[44]` to its input buffer.
+- 17 clock pins are over 60 ps at TT (worst 70.8 ps), and 3 port registers
+  over 62.5 ps of skew at SS. The tree stage does not balance port
+  registers as a group.
+- The drc check finds 8 M4.S.2 markers at the pin edge of `u_pred_bank1`.
 - The tap distance rule is judged by sign-off, not by `flow-check`.
