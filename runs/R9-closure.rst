@@ -224,7 +224,9 @@ the whole ``signoff run`` in ``func`` and ``shift`` on 8 jobs beside the own
 scripts, in 49 minutes. The verdict is SIGNOFF FAIL with 24 checks passed; failed: slack;
 open: drc, clocks and electrical. The slack check failed, not opened, only
 because the pending list of that commit still held the hold row and nothing
-failed under it; setup at SS was open under its own row.
+failed under it; setup at SS was open under its own row. With that row
+removed (commit ceb2b52), ``signoff run --only slack`` reads the check as
+OPEN (41 of 42 items passed, the setup row the one open item).
 
 ===========================  ==========================  ==========================
 check                        R8                          R9

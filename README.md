@@ -24,7 +24,9 @@ limit on 17 clock pins and the port-skew limit on 3 registers, and leaves 8
 DRC markers in one spot. Each miss has its row in `signoff/pending`. The run
 read a pending list that still held a row for hold, which now passes, and
 the tool fails a row under which nothing fails, so `slack` counts as failed
-rather than open; that row has since been removed. The own scripts all pass
+rather than open. That row has since been removed, and a partial run
+(`signoff run --only slack`) with the current list reads `slack` as OPEN, so
+every failing check of R9 is now a listed miss. The own scripts all pass
 on the final netlist and parasitics: scan shift, reset X-check, SLVT share,
 feed points, the floorplan check and both power ratios.
 
