@@ -153,10 +153,11 @@ listed in the following table.
        bits with their entries (7.1, 7.3).
      - ``make power-ratio`` on the quarter-load and idle runs, against 40%
        and 15% of full load. On the final netlist and its extracted
-       parasitics (run R8), quarter load is 39.5% and idle 13.9% of
-       18.64 mW, at the typical corner. That layout has had only its first
-       detailed-routing pass, so the wire loads may change once routing is
-       repaired.
+       parasitics (run R8), quarter load was 39.5% and idle 13.9% of
+       18.64 mW, at the typical corner, on a first-pass route. With the
+       domain table gated and the windows of specification, section 7.4,
+       the routed and extracted layout of run R9, which has no router
+       marker, gives 37.2% and 9.3% of 18.96 mW.
    * - R10
      - With VDD and VSS bumps alternating at 50 um, each bump of a rail
        feeds 5,000 um2. At about 0.74 W/mm2, one feed point a bump gives a
@@ -168,9 +169,10 @@ listed in the following table.
      - Sign-off ir on the routed database, fed at 120 points on the straps
        under the 15 pads. In run R8, ``make check-sources`` found the feed
        points to be the floorplan's, and ir passed with a static drop of
-       1.35% (9.5 mV) at 39.2 mW, against 2.4%. That layout still has the
-       1,593 shorts of its first routing pass, VDD to VSS among them, so ir
-       is to be run again once routing is repaired.
+       1.35% (9.5 mV) at 39.2 mW, against 2.4%, on a first-pass route with
+       shorts. On the clean route of run R9, with M5 straps at 10.8 um, ir
+       passed at 1.79% (VDD) and 2.08% (VSS) at 40.0 mW, and LVS found no
+       short.
    * - R11
      - The write data goes to both macros of a buffer and their outputs meet
        in a multiplexer, so about 512 wires run beside the stack, with about
@@ -180,9 +182,8 @@ listed in the following table.
      - The channel on a buffer's pin side is at least 20 um wide (9.3).
      - CI floorplan check, and global-route overflow at the buffer channels.
        Global routing had no overflow on any layer, the channels included,
-       in runs R5, R6 and R8. Detailed routing has had only its first pass
-       (runs R7 and R8), and its markers are not counted by channel, so the
-       channels are open at detailed routing.
+       in runs R5, R6, R8 and R9. In run R9 detailed routing ended with no
+       marker and sign-off's routing check passed, the channels included.
    * - R12
      - Tracker group 3 is gated after its entries are released, and then
        ``rst_n`` is asserted. The resets are synchronous, so the group's
