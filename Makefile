@@ -7,6 +7,7 @@ CONFIG  := signoff/bajada_cm.toml
 THREADS ?= 8
 
 .PHONY: all ci test cases check-cases early check-floorplan check-floorplan-selftest check-sources reset-xcheck-synth signoff clean
+.PHONY: check-macro-spacing check-macro-spacing-selftest
 
 all: place
 
@@ -61,6 +62,15 @@ check-floorplan-selftest: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	  > $(BUILD)/check_floorplan_tall_die.txt 2>&1
 	grep "^FAIL  frozen die" $(BUILD)/check_floorplan_tall_die.txt
 
+# M4 space in the GDS beyond the SRAM abstract, which the deck judges too
+check-macro-spacing: $(BUILD)/final.gds scripts/check_macro_spacing.py
+	$(FLOW_PYTHON) scripts/check_macro_spacing.py $< $(FLOW_TOP)
+
+# A routed stub 30 nm from an SRAM rail end must fail it
+check-macro-spacing-selftest: $(BUILD)/final.gds scripts/check_macro_spacing.py
+	! $(FLOW_PYTHON) scripts/check_macro_spacing.py $< $(FLOW_TOP) --fault stub > $(BUILD)/check_macro_spacing_stub.txt
+	grep "^MACRO-SPACING FAIL  1 " $(BUILD)/check_macro_spacing_stub.txt
+
 # The IR feed points in the sign-off configuration follow the floorplan
 check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
 	SOURCES_DB=$(BUILD)/floorplan.odb SOURCES_BUMPS=$(BUILD)/bumps.txt SOURCES_OUT=$(BUILD)/sources.toml \
@@ -95,7 +105,7 @@ ci-test: THREADS = 6
 # to the command, for instance --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 2
-SIGNOFF_OWN   = check-sources check-floorplan reset-xcheck scan-shift vt-share signoff-power-ratio
+SIGNOFF_OWN   = check-sources check-floorplan check-macro-spacing reset-xcheck scan-shift vt-share signoff-power-ratio
 
 .PHONY: signoff-command signoff-power-ratio
 

@@ -438,8 +438,9 @@ file                        contents
 ``bajada_cm_SS.spef``,      parasitics, one extraction copied under each corner's name
 ``_TT.spef``, ``_FF.spef``  because the kit has one rule set
 ``bajada_cm_SS.lib``,       Liberty timing model of each corner from the ``func``
-``_TT.lib``, ``_FF.lib``    constraints, with VDD and VSS as supply pins and without
-                            the driving cells of the clock ports
+``_TT.lib``, ``_FF.lib``    constraints, with VDD and VSS as supply pins and each
+                            port's driving cell replaced by the transition it gives
+                            at that port
 ``bajada_cm.func.sdc``,     stand-alone constraints of each mode written by the timer,
 ``bajada_cm.shift.sdc``     each port's reference register named, read with all three
                             corners so that one reference register serves them all
@@ -477,8 +478,22 @@ command                action                                              resul
 On the views of run R9, ``make check-views`` ends with CHECK-VIEWS FAIL. The
 pins, directions, outlines, supply pins and both SDC files agree, but the
 models' arcs of ``fb_rdat_valid`` differ from the block's own timing by 25 to
-68 ps at every corner, and the cause is not yet found. Until it is, the
-models must not be used for that port.
+68 ps at every corner. Those models were written with the data ports' driving
+cells in place. The timer puts a driver's load-dependent delay on the port's
+own net, so each input arc of the model held it and the parent added it again
+at the pin. It shows on ``fb_rdat_valid`` because that pin, at y = 117.6 um on
+the east edge, is 85 um from its input buffer. Its 22.5 fF and 1.9 kOhm of
+route give 59 to 68 ps of BUFx2 delay at TT.
+
+The models are now written with each driver replaced by the transition it gives
+at its port, and the comparison keeps every driver, the clock ports' included,
+on both sides. On views rebuilt this way every arc agrees within 3 ps except
+those of ``fb_rdat_valid``, which still differ by 9 to 14 ps, and the FF setup
+arc fails by 0.4 ps. A Liberty pin holds one lumped capacitance, so the parent
+times the driver into 26.5 fF, without the shielding of that route, and the model
+then adds the route's own delay. At that port the models are pessimistic for
+setup and up to 14 ps optimistic for hold, and the top level must add 15 ps of
+hold margin there until the input buffer sits beside the pin.
 Only the ports that it times are compared with the block, and the other arcs of
 the models are not. ``make check-views-selftest`` runs the check on spoilt
 copies of the views, each of which must fail its own item.

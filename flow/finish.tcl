@@ -40,8 +40,8 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.txt
 report_clock_skew > $build/final_skew.txt
 
-# The last router's own report: detailed routing's, or the ECO's
-set drc_report $build/[dict get {route drt_violations.rpt eco eco_violations.rpt} $::env(FLOW_FINISH_FROM)]
+# The last router's own report: detailed routing's, or an ECO round's
+set drc_report $build/[dict get {route drt_violations.rpt eco eco_violations.rpt eco2 eco2_violations.rpt} $::env(FLOW_FINISH_FROM)]
 if {![file exists $drc_report]} { error "no router report $drc_report" }
 set text [read [set handle [open $drc_report]]][close $handle]
 set drc_count [regexp -all -line {^\s*violation type:} $text]

@@ -11,7 +11,7 @@ FLOW_SYNTH_VT ?= L R SL
 FLOW_CG_MIN   ?= 4
 FLOW_DENSITY  ?= 0.55
 FLOW_ROUTABILITY ?= 1
-FLOW_ECO      ?= 1
+FLOW_ECO      ?= 2
 
 # Detailed routing runs alone, at its own pinned thread count, and stops
 # after pass FLOW_DRT_END_ITER, counted from 0, or once it is clean
@@ -32,7 +32,7 @@ FLOW_TIME    = /usr/bin/time -f '%e s, %M kB' -o
 FLOW_ENV     = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_ROUTABILITY=$(FLOW_ROUTABILITY) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(FLOW_TOP)
 FLOW_ROAD    = env $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts grt route eco final flow-check flow-check-selftest flow-clean
+.PHONY: synth floorplan place cts grt route eco eco2 final flow-check flow-check-selftest flow-clean
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -41,6 +41,7 @@ cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
+eco2:      $(BUILD)/eco2.odb
 final:     $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 
 $(BUILD):
@@ -100,10 +101,12 @@ $(eval $(call flow_stamp,drt,$(FLOW_SOURCES) flow/drt.tcl,FLOW_DRT_THREADS=$(FLO
 $(eval $(call flow_stamp,fill,$(FLOW_SOURCES) flow/fill.tcl))
 $(eval $(call flow_stamp,extract,$(FLOW_SOURCES) flow/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
+$(eval $(call flow_stamp,eco_extract,$(FLOW_SOURCES) flow/eco_extract.tcl))
+$(eval $(call flow_stamp,eco2,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco2.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
 $(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
 
-# The final database comes from the ECO stage when FLOW_ECO is 1
-FLOW_FINISH_FROM = $(if $(filter 1,$(FLOW_ECO)),eco,route)
+# FLOW_ECO counts the ECO rounds ahead of the final database
+FLOW_FINISH_FROM = $(if $(filter 2,$(FLOW_ECO)),eco2,$(if $(filter 1,$(FLOW_ECO)),eco,route))
 
 # An OpenROAD stage: the log keeps the tool's messages, the console its errors
 define flow_road
@@ -170,6 +173,15 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/eco.inputs
 	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/eco.log flow/eco.tcl > $(BUILD)/eco.out 2>&1 \
 	  || { tail -n 5 $(BUILD)/eco.out; false; }
 	@cat $(BUILD)/eco_summary.txt
+
+$(BUILD)/eco.spef: $(BUILD)/eco.odb $(BUILD)/eco_extract.inputs
+	$(call flow_road,eco_extract)
+
+$(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/eco2.inputs
+	$(FLOW_TIME) $(BUILD)/eco2.time env $(FLOW_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/eco2.log flow/eco2.tcl > $(BUILD)/eco2.out 2>&1 \
+	  || { tail -n 5 $(BUILD)/eco2.out; false; }
+	@cat $(BUILD)/eco2_summary.txt
 
 $(BUILD)/final.odb: $(BUILD)/$(FLOW_FINISH_FROM).odb $(BUILD)/finish.inputs
 	FLOW_FINISH_FROM=$(FLOW_FINISH_FROM) $(call flow_road,finish)

@@ -404,11 +404,10 @@ def read_sdc(path):
 def compare_sdc(sdc):
     """Constraints for the arc comparison: every port timed from zero outside."""
     helper, clocks, delays, kept = sdc
-    clock_ports = {port for _, port in clocks.values()}
     lines = []
+    # Every driver stays, on both sides. The model holds none, so the parent
+    # times each one at the pin as the block does on the port's net.
     for kind, line in kept:
-        if kind == "set_driving_cell" and re.search(r"\[get_ports \{([^}]+)\}\]$", line).group(1) in clock_ports:
-            continue
         # write_timing_model leaves the derates out of the model, so the block
         # is timed without them too
         if kind == "set_timing_derate":

@@ -75,10 +75,18 @@ $(VIEWS_BASE)_%.spef: $(VIEWS_WORK)/extracted.spef
 $(VIEWS_BASE).%.sdc: $(VIEWS_WORK)/extracted.spef scripts/views_sdc.tcl $(wildcard constraints/*.sdc)
 	$(call views_road,sdc_$*,views_sdc.tcl,VIEWS_MODE=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< VIEWS_OUT=$@)
 
+# The models' constraints give each driven port the transition of its
+# driver instead of the driver itself, which the parent times at the pin
+.SECONDARY: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_$(c).sdc)
+
+$(VIEWS_WORK)/model_%.sdc: $(VIEWS_BASE).func.sdc $(VIEWS_BASE)_%.spef scripts/views_ports.tcl flow/kit.tcl
+	$(call views_road,ports_$*,views_ports.tcl,VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_BASE)_$*.spef \
+	  VIEWS_SDC=$(VIEWS_BASE).func.sdc VIEWS_OUT=$@)
+
 # One session for each corner
-$(VIEWS_BASE)_%.lib: $(VIEWS_BASE).func.sdc $(VIEWS_BASE)_%.spef scripts/views_model.tcl flow/kit.tcl
+$(VIEWS_BASE)_%.lib: $(VIEWS_WORK)/model_%.sdc $(VIEWS_BASE)_%.spef scripts/views_model.tcl flow/kit.tcl
 	$(call views_road,model_$*,views_model.tcl,VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_BASE)_$*.spef \
-	  VIEWS_SDC=$(VIEWS_BASE).func.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_OUT=$@)
+	  VIEWS_SDC=$< VIEWS_OUT=$@)
 
 # ----------------------------------------------------------------------------
 # Own check of the views

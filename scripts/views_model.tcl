@@ -8,7 +8,6 @@ set corner $::env(VIEWS_CORNER)
 set odb    $::env(VIEWS_ODB)
 set spef   $::env(VIEWS_SPEF)
 set sdc    $::env(VIEWS_SDC)
-set work   $::env(VIEWS_WORK)
 set output $::env(VIEWS_OUT)
 set_thread_count 1
 
@@ -23,42 +22,16 @@ read_db $odb
 read_spef $spef
 
 # ----------------------------------------------------------------------------
-# Constraints without a driver on the clock ports
+# Constraints with port transitions, not drivers
 # ----------------------------------------------------------------------------
 
-# A driving cell on a clock port is counted into every arc of the model,
-# so those lines are left out of the mode's SDC
+# A driving cell left here would be counted twice by the parent
 set handle [open $sdc]
-set lines [split [read $handle] "\n"]
+set text [read $handle]
 close $handle
+if {[regexp -line {^set_driving_cell} $text]} { error "$sdc still sets driving cells" }
 
-set clock_ports {}
-foreach line $lines {
-    if {[regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $line -> port]} { lappend clock_ports $port }
-}
-if {![llength $clock_ports]} { error "$sdc creates no clock on a port" }
-
-set kept {}
-set dropped 0
-foreach line $lines {
-    if {[string match set_driving_cell* $line]} {
-        if {![regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
-            error "driver line of $sdc not understood: $line"
-        }
-        if {$port in $clock_ports} {
-            incr dropped
-            continue
-        }
-    }
-    lappend kept $line
-}
-set model_sdc $work/model_$corner.sdc
-set handle [open $model_sdc w]
-puts $handle [join $kept "\n"]
-close $handle
-puts "model constraints: $model_sdc, clock ports $clock_ports, $dropped driver lines left out"
-
-read_sdc $model_sdc
+read_sdc $sdc
 
 # ----------------------------------------------------------------------------
 # Model

@@ -1,0 +1,429 @@
+# ============================================================================
+# eco2.tcl    second ECO round on the first round's extracted parasitics
+# ============================================================================
+
+source [file dirname [info script]]/open.tcl
+
+open_stage eco
+set ::clock_tree_built 1
+read_constraints
+set_layer_ranges
+set_routing_layers -clock M4-M7
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+foreach scene {slow fast} { read_spef -corner $scene $build/eco.spef }
+
+proc worst_slacks {} {
+    set slacks [dict create]
+    foreach scene {slow fast} {
+        set handle [sta::find_scene $scene]
+        dict set slacks ${scene}_setup [sta::time_sta_ui [sta::worst_slack_scene $handle max]]
+        dict set slacks ${scene}_hold  [sta::time_sta_ui [sta::worst_slack_scene $handle min]]
+    }
+    return $slacks
+}
+set before [worst_slacks]
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+set touched_nets {}
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Input buffers beside their pins
+# ----------------------------------------------------------------------------
+
+# Placement put a few input buffers by their loads, far from the pin. The
+# port then carries the whole wire, which the timing model of the block can
+# only lump into its pin capacitance. Such a buffer is moved beside its pin
+# and sized to drive the wire inside the block.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match {[sf][lb]_*} [$bterm getName]]} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    lassign [$inst getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < 40 * [$block getDbUnitsPerMicron]} continue
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] BUFx6f_ASAP7_75t_L
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    lappend touched_nets [$bterm getNet] [[output_iterm $inst] getNet]
+    incr moved
+    puts [format "eco2: input buffer %s of %s moved to %.2f, %.2f, %s -> BUFx6f_ASAP7_75t_L" \
+        [$inst getName] [$bterm getName] [micron $x] [micron $y] $master]
+}
+
+# ----------------------------------------------------------------------------
+# Drive strength
+# ----------------------------------------------------------------------------
+
+# The first round's buffers were sized on estimated wires and left the slew
+# and setup misses that this round takes out. Drivers are sized in place, so
+# that the routed wires keep their extracted parasitics while each size is
+# judged.
+
+proc pin_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc slow_lib_cell {name} {
+    lindex [get_lib_cells */$name] 0
+}
+
+# Stronger cells of the same function and flavour, smallest first. BUFx24
+# is left out: on the first trial of this round a leaf net rerouted to a
+# BUFx24 read 21 fF against 13 fF before, and 105 to 118 ps of clock slew
+# at TT.
+proc stronger_cells {master} {
+    if {![regexp {^(.*?)x(\d+p?\d*f?)_ASAP7_75t_(\w+)$} $master -> function size flavour]} { return {} }
+    set area [get_property [slow_lib_cell $master] area]
+    set ranked {}
+    foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {$name eq $master || [string match *xp* $name] || [string match *x1p* $name] || [string match BUFx24_* $name]} continue
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area} { lappend ranked [list $cell_area $name] }
+    }
+    lsort -unique [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+}
+
+# The instance that drives a pin's net, or a port's
+proc pin_driver {name} {
+    if {[string first / $name] < 0} {
+        set net [[$::block findBTerm $name] getNet]
+    } else {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+        set net [$iterm getNet]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# The smallest cell that brings every watched pin under the target, or else
+# the smallest within 3% of the best, since the largest buys little on a
+# long wire
+proc size_for_slew {inst watched target} {
+    set name [$inst getName]
+    set results {}
+    foreach candidate [concat [[$inst getMaster] getName] [stronger_cells [[$inst getMaster] getName]]] {
+        replace_cell $name $candidate
+        set slew 0
+        foreach pin $watched { set slew [expr {max($slew, [pin_slew $pin])}] }
+        lappend results [list $candidate $slew]
+    }
+    set best [tcl::mathfunc::min {*}[lmap result $results { lindex $result 1 }]]
+    set chosen ""
+    foreach result $results {
+        if {[lindex $result 1] <= $target} { set chosen $result; break }
+    }
+    if {$chosen eq ""} {
+        foreach result $results {
+            if {[lindex $result 1] <= 1.03 * $best} { set chosen $result; break }
+        }
+    }
+    replace_cell $name [lindex $chosen 0]
+    return [lindex $chosen 1]
+}
+
+# The net's sink pins and output ports, as timer objects
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    foreach bterm [$net getBTerms] { lappend loads [get_ports [$bterm getName]] }
+    return $loads
+}
+
+# A new buffer at (x, y) in database units takes the given sink pins and
+# ports of a net
+proc buffer_loads {net loads master name x y} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType [$net getSigType]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend ::touched_nets $net $output
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc watched_load {name} {
+    expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}
+}
+
+proc slew_violators {} {
+    set report [file join $::build eco2_slew_pass.txt]
+    report_check_types -max_slew -violators > $report
+    set text [read [set handle [open $report]]][close $handle]
+    regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text
+}
+
+set_max_transition 310 [current_design]
+set sized [dict create]
+foreach {-> name slew} [slew_violators] {
+    set inst [pin_driver $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $sized [$inst getName]]} continue
+    set watched [net_loads [[output_iterm $inst] getNet]]
+    set master [[$inst getMaster] getName]
+    set after [size_for_slew $inst $watched 285]
+    dict set sized [$inst getName] 1
+    puts [format "eco2: %-44s %7.1f -> %7.1f ps, %s -> %s" $name $slew $after $master [[$inst getMaster] getName]]
+}
+puts "eco2: [dict size $sized] drivers sized for slew"
+
+# ----------------------------------------------------------------------------
+# Setup, by sizing and threshold swaps
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 10 -max_passes 10 \
+    -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The slew bar of the clock pins is judged at the typical corner, which this
+# session does not load. On the first round's database, 60 ps there read 62
+# to 64 ps at the slow corner. A leaf buffer with a register over 60 ps at
+# the slow corner is sized for 57, and a leaf that no size brings under 60
+# is split in two by a copy of its buffer, which drives the farther half.
+set leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [pin_slew $pin] <= 60} continue
+    set driver [pin_driver [get_full_name $pin]]
+    if {$driver ne "NULL"} { dict set leaves [$driver getName] $driver }
+}
+
+proc split_leaf {inst} {
+    set output [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x0 y0
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 3 }]] / double([llength $far]))}]
+    buffer_loads [[$inst findITerm A] getNet] [lmap sink $far { lindex $sink 1 }] \
+        [[$inst getMaster] getName] [$inst getName]_split $x $y
+}
+
+set split 0
+dict for {name inst} $leaves {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} { puts "eco2: clock leaf $name is $master, not sized"; continue }
+    set watched [net_loads [[$inst findITerm Y] getNet]]
+    set before_slew [tcl::mathfunc::max {*}[lmap pin $watched { pin_slew $pin }]]
+    set after [size_for_slew $inst $watched 57]
+    if {$after > 60} {
+        set copy [split_leaf $inst]
+        incr split
+        set watched [concat [net_loads [[$inst findITerm Y] getNet]] [net_loads [[$copy findITerm Y] getNet]]]
+        set after [tcl::mathfunc::max {*}[lmap pin $watched { pin_slew $pin }]]
+    }
+    puts [format "eco2: clock leaf %s %s -> %s, sinks %.1f -> %.1f ps" \
+        $name $master [[$inst getMaster] getName] $before_slew $after]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers off the mean arrival
+# ----------------------------------------------------------------------------
+
+# A port register that the tree clocks early gets a buffer at its clock pin.
+# The buffer is chosen among a few sizes for the arrival nearest the mean at
+# the slow corner, and is kept only where it brings the register closer.
+set port_skew_target 45
+
+# Registers in the combinational cone of the slice and fabric ports
+proc port_registers {} {
+    set found [dict create]
+    foreach direction {input output} {
+        set visited [dict create]
+        set queue {}
+        foreach bterm [$::block getBTerms] {
+            if {![string match sl_* [$bterm getName]] && ![string match fb_* [$bterm getName]]} continue
+            if {[string tolower [$bterm getIoType]] eq $direction} { lappend queue [$bterm getNet] }
+        }
+        while {[llength $queue]} {
+            set net [lindex $queue end]
+            set queue [lrange $queue 0 end-1]
+            if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {![string match ICG* [$master getName]]} { dict set found [$inst getName] 1 }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$direction eq "input" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_registers [port_registers]
+
+proc slow_offset {pin mean} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    expr {([dict get $times clk slow] - $mean) * 1e12}
+}
+
+lassign [::clock_arrival::measure clk] name arrivals means
+set mean [dict get $means slow]
+set delayed 0
+set port_clock_registers {}
+dict for {pin corners} $arrivals {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set register [$inst getName]
+    if {![dict exists $port_registers $register]} continue
+    set offset [slow_offset $pin $mean]
+    if {$offset > -$port_skew_target} continue
+    set origin [$inst getLocation]
+    set clock_pin [sta::sta_to_db_pin $pin]
+    lappend port_clock_registers $register
+    set buffer [[buffer_loads [$clock_pin getNet] [list $clock_pin] BUFx2_ASAP7_75t_L \
+        eco2_port_clock_[incr delayed] {*}$origin] getName]
+    set best [list [expr {abs([slow_offset $pin $mean])}] BUFx2_ASAP7_75t_L]
+    foreach candidate {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+                       HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R} {
+        replace_cell $buffer $candidate
+        set error [expr {abs([slow_offset $pin $mean])}]
+        if {$error < [lindex $best 0] && [pin_slew $pin] <= 55} { set best [list $error $candidate] }
+    }
+    replace_cell $buffer [lindex $best 1]
+    puts [format "eco2: %s at %.1f ps from the mean, %.1f ps after %s, clock slew %.1f ps" \
+        $register $offset [slow_offset $pin $mean] [lindex $best 1] [pin_slew $pin]]
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The new clock nets of the port registers are timed here without wires.
+# On the first trial of this round the repair left 12 ps of hold missing at
+# FF at one of them once it was routed, so their paths are repaired with
+# 15 ps of extra hold uncertainty.
+foreach register $port_clock_registers {
+    set_clock_uncertainty -hold 25 [get_pins $register/CLK]
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+    puts "hold repair stopped: $message"
+}
+foreach register $port_clock_registers {
+    set_clock_uncertainty -hold 10 [get_pins $register/CLK]
+}
+set after_repair [worst_slacks]
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the changed cells
+# ----------------------------------------------------------------------------
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set rerouted 0
+foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco2: [llength $changed] new or resized cells, $rerouted nets rerouted"
+global_connect
+global_route -end_incremental
+
+detailed_route \
+    -output_drc $build/eco2_violations.rpt \
+    -droute_end_iter $::env(FLOW_DRT_END_ITER) \
+    -verbose 1
+
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $build/eco2.odb
+
+set summary [open $build/eco2_summary.txt w]
+dict for {key value} $before {
+    puts $summary [format "%-26s %10.1f" before_${key}_wns_ps $value]
+}
+dict for {key value} $after_repair {
+    puts $summary [format "%-26s %10.1f" repaired_${key}_wns_ps $value]
+}
+puts $summary [format "%-26s %10d" input_buffers_moved $moved]
+puts $summary [format "%-26s %10d" slew_sized_drivers [dict size $sized]]
+puts $summary [format "%-26s %10d" clock_leaves_sized [dict size $leaves]]
+puts $summary [format "%-26s %10d" clock_leaves_split $split]
+puts $summary [format "%-26s %10d" port_clock_buffers $delayed]
+puts $summary [format "%-26s %10d" changed_cells [llength $changed]]
+puts $summary [format "%-26s %10d" rerouted_nets $rerouted]
+close $summary

@@ -26,6 +26,8 @@ The stages and their results are listed in the table below.
 | `route` | OpenROAD | `drt.tcl`, `fill.tcl` | `drt.odb`, `drt_violations.rpt`, `route.odb` (with fill) |
 | (extraction for the ECO) | OpenROAD | `extract.tcl` | `route.spef` |
 | `eco` | OpenROAD | `eco.tcl` | `eco.odb`, `eco_violations.rpt`, `eco_summary.txt` |
+| (extraction for the second round) | OpenROAD | `eco_extract.tcl` | `eco.spef` |
+| `eco2` | OpenROAD | `eco2.tcl` | `eco2.odb`, `eco2_violations.rpt`, `eco2_summary.txt` |
 | `final` | OpenROAD, KLayout | `finish.tcl`, `gds.py`, `layout_picture.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png`, `final_summary.txt` |
 | `flow-check` | OpenROAD | `check.tcl` | `check_floorplan.txt`, `check_global_place.txt` |
 | `flow-check-selftest` | OpenROAD | `check.tcl`, `check_faults.tcl` | one report for each fault |
@@ -42,9 +44,9 @@ The make variables below can be set on the command line.
 | `FLOW_CG_MIN` | 4 | least flops behind an inferred clock gate |
 | `FLOW_DENSITY` | 0.55 | target density of global placement |
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
-| `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stage, which run alone |
+| `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stages, which run alone |
 | `FLOW_DRT_END_ITER` | 30 | last pass of the detailed router, counted from 0, in the route and ECO stages; the router stops earlier once clean |
-| `FLOW_ECO` | 0 | 1: the final database comes from the ECO stage |
+| `FLOW_ECO` | 2 | ECO rounds ahead of the final database: 0 (the route), 1 (`eco`) or 2 (`eco2`) |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
 The kit is read in place from `$FLOW_HOME/platforms/asap7` by `kit.tcl`.
@@ -281,7 +283,26 @@ in a session of its own, because extraction drops the router's patch shapes
 from the database in memory. `eco.tcl` reads that SPEF at both corners,
 repairs setup and hold with only sizing and new buffers, moves only the new
 and resized cells, removes the wires of every net that touches one, and
-routes them again with the same pass limit. `finish.tcl` writes
+routes them again with the same pass limit.
+
+The first round sizes its new buffers on estimated wires, so a second
+round follows. `eco_extract.tcl` extracts the first round's database, and
+`eco2.tcl` reads that SPEF and works mostly by sizing in place, so that
+the routed wires keep their extracted parasitics while each change is
+judged. A few input buffers that placement put far from their pins are
+moved beside them. The driver of every pin over 310 ps at SS is sized to
+the smallest cell that brings its loads under 285 ps, or else the smallest
+within 3% of the best, since the largest cells buy little on a long wire.
+Setup is repaired by sizing and threshold swaps alone. Clock leaf buffers with a register over 60 ps at SS
+are sized for 57 ps (60 ps at TT read 62 to 64 ps at SS on the first
+round's database), and a leaf that no size brings under 60 ps is split by
+a copy of its buffer. Port registers clocked more than 45 ps ahead of the
+mean arrival at SS get a buffer or delay cell at their clock pin, chosen
+for the arrival nearest the mean with the clock slew under 55 ps. Hold is
+repaired last, with 15 ps of extra hold uncertainty at the registers that
+got a clock buffer, because their new clock nets are timed without wires. Every net whose pins changed is routed again.
+
+`finish.tcl` writes
 `final.odb`, `final.def`, `final.v` and `final_power.v` first, then
 extracts, writes `final.spef`, reads it at both corners and writes the
 reports; the violation count in `final_summary.txt` is the last router's.
