@@ -166,16 +166,16 @@ Standard-cell power includes the clock tree, and glitches are not counted.
 Macro power is not measured. Each SRAM is given a fixed figure of 1.5 mW for a
 64x256 ``fakeram7_64x256`` and 0.8 mW for a 256x64 ``fakeram_256x64``
 (specification, section 8). The four of each give 9.2 mW in each window, and
-the macro share and the totals are therefore estimates. The power of run R9 at
+the macro share and the totals are therefore estimates. The power of run R10 at
 the three loads is given in the following table.
 
 ============  =====================  ======================  ===================  =======================
 window        requests per           std-cell (mW)           macros (mW),         total (mW)
               1,000 cycles                                   estimate
 ============  =====================  ======================  ===================  =======================
-idle          0                      1.77                    9.2                  10.97
-quarter load  131.0                  7.05                    9.2                  16.25
-full load     523.6                  18.96                   9.2                  28.16
+idle          0                      1.78                    9.2                  10.98
+quarter load  131.0                  7.06                    9.2                  16.26
+full load     523.6                  18.97                   9.2                  28.17
 ============  =====================  ======================  ===================  =======================
 
 The request rates are those of the window definitions (specification, section
@@ -210,7 +210,7 @@ them.
 
 The arrival of each clock at the register clock pins of the block, counted from
 its clock port, is given in the following table for top-level balancing. The
-figures are from the final database of run R9 with its extracted parasitics in
+figures are from the final database of run R10 with its extracted parasitics in
 the ``func`` mode. Each register's arrival is taken midway between its early
 and late paths, as the constraints take it, and the SRAM clock pins are left
 out. The mean is the reference of the port budgets of section 6.3.
@@ -475,25 +475,23 @@ command                action                                              resul
                        of the sign-off report
 =====================  ==================================================  ================================
 
-On the views of run R9, ``make check-views`` ends with CHECK-VIEWS FAIL. The
-pins, directions, outlines, supply pins and both SDC files agree, but the
-models' arcs of ``fb_rdat_valid`` differ from the block's own timing by 25 to
-68 ps at every corner. Those models were written with the data ports' driving
-cells in place. The timer puts a driver's load-dependent delay on the port's
-own net, so each input arc of the model held it and the parent added it again
-at the pin. It shows on ``fb_rdat_valid`` because that pin, at y = 117.6 um on
-the east edge, is 85 um from its input buffer. Its 22.5 fF and 1.9 kOhm of
-route give 59 to 68 ps of BUFx2 delay at TT.
+On the views of run R9, ``make check-views`` ended with CHECK-VIEWS FAIL: the
+models' arcs of ``fb_rdat_valid`` differed from the block's own timing by 25
+to 68 ps at every corner. Two causes were found. The models were written with
+the data ports' driving cells in place, and the timer puts a driver's
+load-dependent delay on the port's own net, so each input arc of the model
+held it and the parent added it again at the pin. The models are now written
+with each driver replaced by the transition that it gives at its port, and
+the comparison keeps every driver on both sides. The input buffer of
+``fb_rdat_valid`` also sat 85 um from its pin, so that port carried 22.5 fF
+of route, which a Liberty pin can only hold as one lumped capacitance. The
+second ECO round of run R10 moved that buffer beside its pin.
 
-The models are now written with each driver replaced by the transition it gives
-at its port, and the comparison keeps every driver, the clock ports' included,
-on both sides. On views rebuilt this way every arc agrees within 3 ps except
-those of ``fb_rdat_valid``, which still differ by 9 to 14 ps, and the FF setup
-arc fails by 0.4 ps. A Liberty pin holds one lumped capacitance, so the parent
-times the driver into 26.5 fF, without the shielding of that route, and the model
-then adds the route's own delay. At that port the models are pessimistic for
-setup and up to 14 ps optimistic for hold, and the top level must add 15 ps of
-hold margin there until the input buffer sits beside the pin.
+On the views of run R10, ``make check-views`` ends with CHECK-VIEWS PASS.
+Every compared arc agrees within 10.1 ps (the largest, hold of
+``sl_wdat_data[45]`` at SS, within its limit of 15.1 ps), and the
+``fb_rdat_valid`` arcs within 1.6 ps.
+
 Only the ports that it times are compared with the block, and the other arcs of
 the models are not. ``make check-views-selftest`` runs the check on spoilt
 copies of the views, each of which must fail its own item.

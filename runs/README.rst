@@ -11,9 +11,9 @@ from the run's own reports in its build folder. Slack is the slow corner
 (SS, 5% OCV, 10% on the SRAM macros, 35 ps setup uncertainty), with ideal
 clocks up to placement and propagated clocks after the tree. Hold is the
 worse of the slow and fast corners. Every run used 8 threads, but for the
-detailed routing of R7, R8 and R9 and R9's ECO stage (12 threads) and the
-tree and global routing of R8 (3 threads). R9 was built by ``make`` in a
-clean checkout of its commits.
+detailed routing of R7, R8 and R9 and the ECO stages of R9 and R10 (12
+threads) and the tree and global routing of R8 (3 threads). R9 and R10 were
+built by ``make`` in a clean checkout of their commits.
 
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 run    RTL                     stage reached  WNS (ps)  TNS (ps)  hold     overflow    DRC      std-cell area
@@ -42,10 +42,17 @@ R9     table gate, 94aceb2     routed to the  -115.2    -5,398    -9.3     0 (GR
                                end, extracted
 R9     table gate, 94aceb2     ECO, routed,   -89.0     -223      4.5      0 (GRT)     0        9,193 um2
                                extracted
+R10    table gate, 94aceb2     second ECO     -235.2    -1,388    -13.4    0 (GRT)     0        9,200 um2
+       (trial 1)               round, routed,
+                               extracted
+R10    table gate, 94aceb2     second ECO     3.2       0         5.0      0 (GRT)     0        9,200 um2
+                               round, routed,
+                               extracted
 =====  ======================  =============  ========  ========  =======  ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
 stopped (runs/ records R5 and R7). R8 was routed with its first pass alone,
 and its last row is the whole sign-off run of that layout. R9 routed to the
-end with no marker left, and its last row is the layout of its whole
-sign-off run. The records of the runs are in the files beside this one.
+end with no marker left. R10 ran a second ECO round on R9's repaired
+database, and its last row is the layout of its whole sign-off run. The
+records of the runs are in the files beside this one.

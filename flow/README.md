@@ -347,6 +347,8 @@ to R9; detailed routing and the ECO stage ran on 12 threads.
 | Global routing and repair | 10.3 min |
 | Detailed routing | 57.9 min to a clean route in 10 passes on 12 threads at 16.1 GB (R9); the first pass alone took 52.2 min at 28.3 GB in R8 |
 | ECO stage (repair, placement, incremental routing, fill) | 32.5 min on 12 threads at 17.9 GB (R9) |
+| Extraction of the ECO database | 2.4 min |
+| Second ECO round | 24.1 min on 12 threads at 18.4 GB (R10) |
 | Fill | 29 s |
 | Finish (database, netlists, extraction, reports) | 4.5 min |
 | Whole `signoff run` beside the own scripts | 49 min (R9) |
@@ -359,8 +361,9 @@ end at a congestion of 1.05 to 1.2 without reaching the placer's target.
 
 ## 9. Results
 
-The figures below come from the run of record R9, built by `make` at the
-pinned thread counts. Each run's record in `runs/` has the rest.
+The figures below come from the run of record R9 and, for the second ECO
+round, R10, built by `make` at the pinned thread counts. Each run's record
+in `runs/` has the rest.
 
 | Figure | Value |
 |---|---|
@@ -380,21 +383,26 @@ pinned thread counts. Each run's record in `runs/` has the rest.
 | ECO stage | 272 new or resized cells, 570 nets rerouted, clean after 5 passes |
 | Extracted after the ECO: setup WNS at SS, hold WNS at FF | -89.0 ps (5 endpoints), +4.5 ps |
 | Cell area after the ECO | 9,193 um2 |
+| Second ECO round (R10) | 81 new or resized cells, clean after 6 passes, 24.1 min |
+| Extracted after the second round: setup WNS at SS, hold WNS at SS, TT, FF | +3.2 ps, +7.2, +8.4, +5.0 ps |
+| After the second round: pins over 320 ps at SS, clock pins over 60 ps at TT | 4, 0 |
+| Cell area after the second round | 9,200 um2 |
 | Mean `clk` arrival at the registers, SS, TT, FF | 631, 463, 370 ps |
 
 ## 10. Open items
 
 The following were not done in this flow or were not checked by it.
 
-- The ECO stage runs once. Its slew repair sizes new buffers on wire-load
-  models, and one of them left setup at SS 89.0 ps short on 5 endpoints. A
-  second round with the routed parasitics of the first was not run, and the
-  global-route setup margin (10 ps) has not been set from the measured
-  drift of about 100 ps between global routing and extraction.
-- 36 pins stay over the 320 ps slew limit at SS, the worst on the wire from
-  the port `fb_wdat_data[44]` to its input buffer.
-- 17 clock pins are over 60 ps at TT (worst 70.8 ps), and 3 port registers
-  over 62.5 ps of skew at SS. The tree stage does not balance port
-  registers as a group.
-- The drc check finds 8 M4.S.2 markers at the pin edge of `u_pred_bank1`.
+- The global-route setup margin (10 ps) has not been set from the measured
+  drift of about 100 ps between global routing and extraction, because a
+  new global route would discard the converged detailed route. The two ECO
+  rounds take the drift out instead.
+- 4 pins stay over the 320 ps slew limit at SS (worst `place17042/A`,
+  332.5 ps). The second round sized their drivers without BUFx24, which it
+  leaves out since a clock leaf rerouted to a BUFx24 read 105 to 118 ps of
+  slew at TT in its first trial.
+- The hold cells number 2,621, against an aim of a few hundred.
+- The drc check counts M4.S.2 markers inside the kit's `fakeram_256x64`
+  abstract, whose supply rails end 24 nm from its edge pins.
+  `make check-macro-spacing` finds no marker beyond those.
 - The tap distance rule is judged by sign-off, not by `flow-check`.
