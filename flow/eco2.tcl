@@ -90,16 +90,17 @@ proc slow_lib_cell {name} {
 }
 
 # Stronger cells of the same function and flavour, smallest first. BUFx24
-# is left out: on the first trial of this round a leaf net rerouted to a
-# BUFx24 read 21 fF against 13 fF before, and 105 to 118 ps of clock slew
-# at TT.
-proc stronger_cells {master} {
+# is left out of clock leaves: on the first trial of this round a leaf net
+# rerouted to a BUFx24 read 21 fF against 13 fF before, and 105 to 118 ps of
+# clock slew at TT. Data nets may take it (allow_x24), since run R10 left
+# four data pins over the bar with it barred.
+proc stronger_cells {master {allow_x24 0}} {
     if {![regexp {^(.*?)x(\d+p?\d*f?)_ASAP7_75t_(\w+)$} $master -> function size flavour]} { return {} }
     set area [get_property [slow_lib_cell $master] area]
     set ranked {}
     foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
         set name [get_name $cell]
-        if {$name eq $master || [string match *xp* $name] || [string match *x1p* $name] || [string match BUFx24_* $name]} continue
+        if {$name eq $master || [string match *xp* $name] || [string match *x1p* $name] || (!$allow_x24 && [string match BUFx24_* $name])} continue
         set cell_area [get_property $cell area]
         if {$cell_area > $area} { lappend ranked [list $cell_area $name] }
     }
@@ -124,10 +125,10 @@ proc pin_driver {name} {
 # The smallest cell that brings every watched pin under the target, or else
 # the smallest within 3% of the best, since the largest buys little on a
 # long wire
-proc size_for_slew {inst watched target} {
+proc size_for_slew {inst watched target {allow_x24 0}} {
     set name [$inst getName]
     set results {}
-    foreach candidate [concat [[$inst getMaster] getName] [stronger_cells [[$inst getMaster] getName]]] {
+    foreach candidate [concat [[$inst getMaster] getName] [stronger_cells [[$inst getMaster] getName] $allow_x24]] {
         replace_cell $name $candidate
         set slew 0
         foreach pin $watched { set slew [expr {max($slew, [pin_slew $pin])}] }
@@ -186,16 +187,27 @@ proc slew_violators {} {
     regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text
 }
 
-set_max_transition 310 [current_design]
+# Run R10 picked drivers over 310 ps and sized them for 285 ps, and the
+# rerouted wires then read 20 to 35 ps above the estimate, which left four
+# pins between 320 and 333 ps. Drivers over 290 ps are now sized for 265 ps,
+# so that such a rise stays under the bar of 320 ps, and the pass repeats
+# for the drivers ahead of a larger cell, whose input load has grown.
+set_max_transition 290 [current_design]
 set sized [dict create]
-foreach {-> name slew} [slew_violators] {
-    set inst [pin_driver $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $sized [$inst getName]]} continue
-    set watched [net_loads [[output_iterm $inst] getNet]]
-    set master [[$inst getMaster] getName]
-    set after [size_for_slew $inst $watched 285]
-    dict set sized [$inst getName] 1
-    puts [format "eco2: %-44s %7.1f -> %7.1f ps, %s -> %s" $name $slew $after $master [[$inst getMaster] getName]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set count 0
+    foreach {-> name slew} [slew_violators] {
+        set inst [pin_driver $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $sized [$inst getName]]} continue
+        set watched [net_loads [[output_iterm $inst] getNet]]
+        set master [[$inst getMaster] getName]
+        set after [size_for_slew $inst $watched 265 1]
+        dict set sized [$inst getName] 1
+        incr count
+        puts [format "eco2: %-44s %7.1f -> %7.1f ps, %s -> %s" $name $slew $after $master [[$inst getMaster] getName]]
+    }
+    puts "eco2: slew pass $pass sized $count drivers"
+    if {$count == 0} break
 }
 puts "eco2: [dict size $sized] drivers sized for slew"
 
