@@ -89,7 +89,10 @@ proc slow_lib_cell {name} {
     lindex [get_lib_cells */$name] 0
 }
 
-# Stronger cells of the same function and flavour, smallest first. BUFx24
+# Stronger cells of the same function and flavour, in the order of their
+# names (the sort for unique names puts BUFx10 ahead of BUFx3). Trial B of
+# run R11 tried them by area instead, chose smaller cells, and its routed
+# result had four pins over the bar (worst 374.7 ps). BUFx24
 # is left out of clock leaves: on the first trial of this round a leaf net
 # rerouted to a BUFx24 read 21 fF against 13 fF before, and 105 to 118 ps of
 # clock slew at TT. Data nets may take it (allow_x24), since run R10 left
@@ -105,6 +108,26 @@ proc stronger_cells {master {allow_x24 0}} {
         if {$cell_area > $area} { lappend ranked [list $cell_area $name] }
     }
     lsort -unique [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+}
+
+# The candidates of a driver, in the order in which they are tried: its own
+# cell, the stronger cells of its flavour, then, for a data net, the same
+# cells in each faster flavour (R, L, SL). The faster flavours serve a
+# driver with no stronger cell of its own flavour: in trial A of run R11 an
+# OAI22x1 of the R flavour was left 2.4 ps over the bar once routed. Delay
+# cells (HB*) keep their flavour, which hold repair chose.
+proc slew_candidates {master data} {
+    set candidates [concat [list $master] [stronger_cells $master $data]]
+    if {$data && ![string match HB* $master] && [regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> stem flavour]} {
+        foreach other [dict get {R {L SL} L {SL} SL {}} $flavour] {
+            set twin ${stem}_ASAP7_75t_$other
+            if {[llength [get_lib_cells -quiet */$twin]] == 0} continue
+            foreach name [concat [list $twin] [stronger_cells $twin $data]] {
+                if {$name ni $candidates} { lappend candidates $name }
+            }
+        }
+    }
+    return $candidates
 }
 
 # The instance that drives a pin's net, or a port's
@@ -128,7 +151,7 @@ proc pin_driver {name} {
 proc size_for_slew {inst watched target {allow_x24 0}} {
     set name [$inst getName]
     set results {}
-    foreach candidate [concat [[$inst getMaster] getName] [stronger_cells [[$inst getMaster] getName] $allow_x24]] {
+    foreach candidate [slew_candidates [[$inst getMaster] getName] $allow_x24] {
         replace_cell $name $candidate
         set slew 0
         foreach pin $watched { set slew [expr {max($slew, [pin_slew $pin])}] }
