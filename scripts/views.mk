@@ -31,7 +31,7 @@ VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v $(VIEWS_BASE).
               $(foreach c,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(c).spef $(VIEWS_BASE)_$(c).lib) \
               $(foreach m,$(VIEWS_MODES),$(VIEWS_BASE).$(m).sdc)
 
-.PHONY: views views-files check-views check-views-selftest
+.PHONY: views views-files check-views check-views-selftest clock-latency
 
 # ----------------------------------------------------------------------------
 # Views
@@ -87,6 +87,22 @@ $(VIEWS_WORK)/model_%.sdc: $(VIEWS_BASE).func.sdc $(VIEWS_BASE)_%.spef scripts/v
 $(VIEWS_BASE)_%.lib: $(VIEWS_WORK)/model_%.sdc $(VIEWS_BASE)_%.spef scripts/views_model.tcl flow/kit.tcl
 	$(call views_road,model_$*,views_model.tcl,VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_BASE)_$*.spef \
 	  VIEWS_SDC=$< VIEWS_OUT=$@)
+
+# ----------------------------------------------------------------------------
+# Clock latency for top-level balancing
+# ----------------------------------------------------------------------------
+
+# One session for each corner, on the final database and the views' SPEF
+.PHONY: clock-latency
+clock-latency: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(c).spef) scripts/clock_latency.tcl
+	@for corner in $(VIEWS_CORNERS); do \
+	  out=$(VIEWS_WORK)/latency_$$corner.out; \
+	  env LATENCY_CORNER=$$corner LATENCY_ODB=$(VIEWS_ODB) LATENCY_SPEF=$(VIEWS_BASE)_$$corner.spef \
+	    $(VIEWS_ROAD) -log $(VIEWS_WORK)/latency_$$corner.log scripts/clock_latency.tcl > $$out 2>&1 \
+	    || { tail -n 5 $$out; echo "CLOCK-LATENCY FAIL $$corner"; exit 1; }; \
+	  grep -q "^LATENCY-DONE $$corner" $$out || { tail -n 5 $$out; echo "CLOCK-LATENCY FAIL $$corner"; exit 1; }; \
+	  grep '^LATENCY ' $$out; \
+	done
 
 # ----------------------------------------------------------------------------
 # Own check of the views
