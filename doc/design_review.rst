@@ -157,8 +157,9 @@ listed in the following table.
        18.64 mW, at the typical corner, on a first-pass route. With the
        domain table gated and the windows of specification, section 7.4,
        the routed and extracted layout of run R9, which has no router
-       marker, gives 37.2% and 9.3% of 18.96 mW, and after the second ECO
-       round of run R10, 37.2% and 9.4% of 18.97 mW.
+       marker, gives 37.2% and 9.3% of 18.96 mW, after the second ECO
+       round of run R10, 37.2% and 9.4% of 18.97 mW, and on the release
+       layout of run R11, 37.2% and 9.4% of 18.98 mW.
    * - R10
      - With VDD and VSS bumps alternating at 50 um, each bump of a rail
        feeds 5,000 um2. At about 0.74 W/mm2, one feed point a bump gives a
@@ -173,7 +174,9 @@ listed in the following table.
        1.35% (9.5 mV) at 39.2 mW, against 2.4%, on a first-pass route with
        shorts. On the clean route of run R9, with M5 straps at 10.8 um, ir
        passed at 1.79% (VDD) and 2.08% (VSS) at 40.0 mW, and LVS found no
-       short. Run R10 gives the same drops at 40.05 mW, with LVS clean.
+       short. Run R10 gives the same drops at 40.05 mW, with LVS clean, and
+       run R11 1.79% and 2.08% at 40.06 mW, 2.24% and 2.60% at 1.25 times
+       that load (``make ir-margin``).
    * - R11
      - The write data goes to both macros of a buffer and their outputs meet
        in a multiplexer, so about 512 wires run beside the stack, with about
@@ -185,7 +188,7 @@ listed in the following table.
        Global routing had no overflow on any layer, the channels included,
        in runs R5, R6, R8 and R9. In run R9 detailed routing ended with no
        marker and sign-off's routing check passed, the channels included,
-       as it did again after the second ECO round of run R10.
+       as it did again after the second ECO rounds of runs R10 and R11.
    * - R12
      - Tracker group 3 is gated after its entries are released, and then
        ``rst_n`` is asserted. The resets are synchronous, so the group's

@@ -166,8 +166,9 @@ Standard-cell power includes the clock tree, and glitches are not counted.
 Macro power is not measured. Each SRAM is given a fixed figure of 1.5 mW for a
 64x256 ``fakeram7_64x256`` and 0.8 mW for a 256x64 ``fakeram_256x64``
 (specification, section 8). The four of each give 9.2 mW in each window, and
-the macro share and the totals are therefore estimates. The power of run R10 at
-the three loads is given in the following table.
+the macro share and the totals are therefore estimates. The power of run R11,
+the release database, at the three loads is given in the following table (run
+R10 gave the same figures within 0.01 mW).
 
 ============  =====================  ======================  ===================  =======================
 window        requests per           std-cell (mW)           macros (mW),         total (mW)
@@ -175,7 +176,7 @@ window        requests per           std-cell (mW)           macros (mW),       
 ============  =====================  ======================  ===================  =======================
 idle          0                      1.78                    9.2                  10.98
 quarter load  131.0                  7.06                    9.2                  16.26
-full load     523.6                  18.97                   9.2                  28.17
+full load     523.6                  18.98                   9.2                  28.18
 ============  =====================  ======================  ===================  =======================
 
 The request rates are those of the window definitions (specification, section
@@ -210,10 +211,11 @@ them.
 
 The arrival of each clock at the register clock pins of the block, counted from
 its clock port, is given in the following table for top-level balancing. The
-figures are from the final database of run R10 with its extracted parasitics in
-the ``func`` mode. Each register's arrival is taken midway between its early
-and late paths, as the constraints take it, and the SRAM clock pins are left
-out. The mean is the reference of the port budgets of section 6.3.
+figures are from the final database of run R11 with its extracted parasitics in
+the ``func`` mode, given by ``make clock-latency`` in one session for each
+corner. Each register's arrival is taken midway between its early and late
+paths, as the constraints take it, and the SRAM clock pins are left out. Run
+R10 gave the same figures. The mean is the reference of the port budgets of section 6.3.
 
 ========  ======  ======================  =======================  ======================
 clock     corner  min (ps)                mean (ps)                max (ps)
@@ -453,27 +455,31 @@ The views and the measured figures of this document are rebuilt with the
 commands of the following table. None of them runs the flow. Each reads the
 flow's results in ``build/flow``.
 
-=====================  ==================================================  ================================
-command                action                                              result
-=====================  ==================================================  ================================
-``make views``         writes all views, again whenever the checksum of    ``build/views/``
-                       the final database or GDS changes
-``make check-views``   reads the views back and compares the pins of the   ``build/views/check/check.txt``,
-                       LEF, both netlists, the three models and the GDS    last line ``CHECK-VIEWS``
-                       labels, the outline, supply pins, each SDC read
-                       alone, and each model timed against the block on
-                       four input and four output ports at each corner
-                       (10 ps or 5%, whichever is larger)
-``make power``         runs the three gate-level windows of                ``build/loads/power_table/power.txt``
-                       ``make power-ratio`` on ``final.v`` and one power   and ``power.csv``, last line
-                       session for each window                             ``POWER-TABLE``
-``make ir-margin``     reads the report of the last whole sign-off run,    standard output, last line
-                       which must be of the same ``final.odb``, checks     ``IR-MARGIN``
-                       the 2.4% limit against 3% / 1.25, scales each
-                       rail's drop by 1.25, and compares 1.25 times the
-                       full-load total of ``make power`` with the power
-                       of the sign-off report
-=====================  ==================================================  ================================
+======================  ==================================================  ================================
+command                 action                                              result
+======================  ==================================================  ================================
+``make views``          writes all views, again whenever the checksum of    ``build/views/``
+                        the final database or GDS changes
+``make check-views``    reads the views back and compares the pins of the   ``build/views/check/check.txt``,
+                        LEF, both netlists, the three models and the GDS    last line ``CHECK-VIEWS``
+                        labels, the outline, supply pins, each SDC read
+                        alone, and each model timed against the block on
+                        four input and four output ports at each corner
+                        (10 ps or 5%, whichever is larger)
+``make clock-latency``  times the clock arrival at the register clock       standard output, one ``LATENCY``
+                        pins of ``clk`` and ``pclk`` on the final database  line for each clock and corner
+                        and the views' SPEF, one session for each corner
+                        (the table of section 6.2)
+``make power``          runs the three gate-level windows of                ``build/loads/power_table/power.txt``
+                        ``make power-ratio`` on ``final.v`` and one power   and ``power.csv``, last line
+                        session for each window                             ``POWER-TABLE``
+``make ir-margin``      reads the report of the last whole sign-off run,    standard output, last line
+                        which must be of the same ``final.odb``, checks     ``IR-MARGIN``
+                        the 2.4% limit against 3% / 1.25, scales each
+                        rail's drop by 1.25, and compares 1.25 times the
+                        full-load total of ``make power`` with the power
+                        of the sign-off report
+======================  ==================================================  ================================
 
 On the views of run R9, ``make check-views`` ended with CHECK-VIEWS FAIL: the
 models' arcs of ``fb_rdat_valid`` differed from the block's own timing by 25
@@ -487,10 +493,10 @@ the comparison keeps every driver on both sides. The input buffer of
 of route, which a Liberty pin can only hold as one lumped capacitance. The
 second ECO round of run R10 moved that buffer beside its pin.
 
-On the views of run R10, ``make check-views`` ends with CHECK-VIEWS PASS.
-Every compared arc agrees within 10.1 ps (the largest, hold of
-``sl_wdat_data[45]`` at SS, within its limit of 15.1 ps), and the
-``fb_rdat_valid`` arcs within 1.6 ps.
+On the views of run R11, the release database, ``make check-views`` ends with
+CHECK-VIEWS PASS, as it did on those of run R10. Every compared arc agrees
+within 10.1 ps (the largest, hold of ``sl_wdat_data[45]`` at SS, within its
+limit of 15.1 ps), and the ``fb_rdat_valid`` arcs within 1.6 ps.
 
 Only the ports that it times are compared with the block, and the other arcs of
 the models are not. ``make check-views-selftest`` runs the check on spoilt

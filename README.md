@@ -9,31 +9,36 @@ with eight SRAM macros. The specification is in `doc/spec.rst`, the ports and
 registers in `doc/interface.rst`, the integration notes in
 `doc/integration.rst`, and the review table in `doc/design_review.rst`.
 
-![bajada_cm: die, SRAM macros, standard cells by unit and pin sides (run R10, drawn by flow/die_picture.py)](runs/die.png)
+![bajada_cm: die, SRAM macros, standard cells by unit and pin sides (run R11, drawn by flow/die_picture.py)](runs/die.png)
 
 The routed layers are drawn in `runs/routing.png` (flow/routing_picture.py).
 
-The design is **not signed off**. Run R10 (runs/ record R10) takes run R9's
-routed and repaired database through a second ECO round to GDS, built by
-`make` in a clean checkout of commit `d559f53` at the pinned thread counts
-(RTL of `94aceb2`). Its whole `signoff run` in `func` and `shift` ends in
-SIGNOFF OPEN, with 26 checks passed and every miss a listed row Setup, hold, clock slew and port skew now pass at every
-corner in both modes, with routing, LVS, power and IR drop. Two checks stay
-open, each with its row in `signoff/pending`:
+Release 1.0 is **not signed off**. Run R11 (runs/ record R11) built every
+result again from the sources, in a clean checkout at the pinned thread
+counts and from an empty build folder, and its last trial of the second ECO
+round is the layout of release 1.0, tagged `v1.0` on commit `b4a2aac` (RTL
+of `94aceb2`). Its whole `signoff run` in `func` and `shift`, by
+`make signoff` in a clean checkout of that commit, ends in SIGNOFF OPEN with
+27 checks passed and one open: `drc`, whose only miss stands on a
+`tool:` row of `signoff/pending`. Setup, hold, clock slew, port skew and
+every electrical limit pass at every corner in both modes, with routing,
+LVS, power and IR drop. The release run (`signoff run --release`, which
+allows nothing open) ends in SIGNOFF FAIL with 28 checks passed and drc failed, since a release counts the `tool:` row as a failure.
 
-- `electrical`: 4 pins over the 320 ps slew limit at SS (worst 332.5 ps).
 - `drc`: the deck counts M4.S.2 markers inside the kit's SRAM abstract
   `fakeram_256x64`, whose M4 supply rails end 24 nm from its edge pins
   against a rule of 40 nm. This is a fault of the check, not of the layout:
   a black-box macro is to be judged for spacing to its metal, not within
-  it. The row's reason starts with `tool:`, and the project's own check
-  `make check-macro-spacing` stands in for it, finding no M4 spacing marker
-  in the die beyond those inside the macro alone. Because of this row the
-  command can at best read SIGNOFF OPEN on this layout.
+  it. The row's reason starts with `tool:`; it was tried again under
+  signoff 1.6d in run R11 and read the same 8 markers. The project's own
+  check `make check-macro-spacing` stands in for it, finding no M4 spacing
+  marker in the die beyond those inside the macro alone. Because of this
+  row the command can at best read SIGNOFF OPEN on this layout.
 
 The own scripts all pass on the final netlist and parasitics: scan shift,
 reset X-check, SLVT share, feed points, the floorplan check, the macro
-spacing check and both power ratios.
+spacing check and both power ratios (the power-ratio step ran again alone,
+see Closed and open).
 
 The block is flat: it has no hardened partition, so flat timing across a
 hierarchy has nothing to judge and no own script stands in for it.
@@ -54,29 +59,31 @@ macros, and the floorplan script sets it.
 
 The table gives each target against the latest measured figure, with the run
 that measured it. The figures come from the whole sign-off run and the own
-scripts of `make signoff` in runs/ record R10, built by `make` in a clean
-checkout of commit `d559f53` (RTL of `94aceb2`), except where another run
-is named.
+scripts of `make signoff` in runs/ record R11, in a clean checkout of commit
+`b4a2aac` (release 1.0, RTL of `94aceb2`), built by `make` from an empty
+build folder, except where another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 500 | 523.6, with a request always waiting at the slice port | R10 (`bench`, `+test=workload`) |
-| request to broadcast, uncontended | at most 6 cycles | 5 | R10 (`bench`, `+test=latency`) |
-| snoop to partial response | at most 5 cycles | 2 | R10 (`bench`, `+test=latency`) |
-| bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 on the synthesized and final netlists | R10 (`bench`, `gatesim`) |
-| line and branch coverage | at least 90% each | 100% (1,062 lines), 100% (455 branches) | R10 (`coverage`) |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (one survivor changes power only) | R10 (`mutants`) |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,834 | R10 (synthesis) |
-| die area | at most 32,333 um2 | 32,333 um2 (142.56 x 226.80 um) | R10 (`make check-floorplan`, `goals`) |
-| scan chains | by domain, no synchronizer end | 7 x 1,337 (`clk`) and 58 (`pclk`), 4 reset-synchronizer flops off the chains; shift passes on every chain | R10 (`make check-floorplan`, `make scan-shift`) |
-| setup and hold, slow and fast corners | no negative slack | met at SS, TT and FF in both modes: setup +3.2 ps at SS, hold +7.2, +8.4 and +5.0 ps at SS, TT and FF | R10 (`slack`) |
-| clock slew and port-register skew | at most 60 ps, 62.5 ps | slew 57.3 ps at TT, none over; port skew 50.9 ps at SS, none over (R9: 17 pins and 3 registers over) | R10 (`clocks`) |
-| slew, capacitance and fanout | Liberty's limits | 4 pins over 320 ps at SS (3 at TT and FF), worst 332.5 ps at `place17042/A` (R9: 36 pins, 482 ps) | R10 (`electrical`), a miss |
-| routing, DRC and LVS | clean, no DRC class beyond a stock block's | routing clean (0 router markers), LVS clean; DRC: 8 markers of M4.S.2, each inside the `fakeram_256x64` abstract, and none beyond those by `make check-macro-spacing` | R10 (`routing`, `lvs`, `drc`), open on a `tool:` row |
-| global-route overflow | none | none on any layer | R9 |
-| SLVT share of standard-cell area | at most 28% | 4.4% | R10 (`make vt-share`) |
-| idle and quarter-load power ratios | at most 15% and 40% | 9.4% and 37.2% of 18.97 mW, extracted parasitics | R10 (`make power-ratio` on `final.v`, `final.spef`) |
-| static IR drop at full-load power | at most 2.4% | 1.79% (VDD, 12.5 mV) and 2.08% (VSS, 14.6 mV) | R10 (`ir`) |
+| sustained requests per 1,000 cycles | at least 500 | 523.6, with a request always waiting at the slice port | R11 (`bench`, `+test=workload`) |
+| request to broadcast, uncontended | at most 6 cycles | 5 | R11 (`bench`, `+test=latency`) |
+| snoop to partial response | at most 5 cycles | 2 | R11 (`bench`, `+test=latency`) |
+| bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 on the synthesized and final netlists | R11 (`bench`, `gatesim`) |
+| line and branch coverage | at least 90% each | 100% (1,062 lines), 100% (455 branches) | R11 (`coverage`) |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (one survivor changes power only) | R11 (`mutants`) |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,834 | R11 (synthesis) |
+| die area | at most 32,333 um2 | 32,333 um2 (142.56 x 226.80 um) | R11 (`make check-floorplan`, `goals`) |
+| scan chains | by domain, no synchronizer end | 7 x 1,337 (`clk`) and 58 (`pclk`), 4 reset-synchronizer flops off the chains; shift passes on every chain | R11 (`make check-floorplan`, `make scan-shift`) |
+| setup and hold, slow and fast corners | no negative slack | met at SS, TT and FF in both modes: setup +0.78 ps at SS, hold +7.1, +8.6 and +4.9 ps at SS, TT and FF | R11 (`slack`) |
+| clock slew and port-register skew | at most 60 ps, 62.5 ps | slew 57.0 ps at TT, none over; port skew 51.0 ps at SS, none over | R11 (`clocks`) |
+| slew, capacitance and fanout | Liberty's limits | none over at SS, TT and FF; worst slew 311.8 ps at FF against 320 ps (R10: 4 pins over, 332.5 ps) | R11 (`electrical`) |
+| routing, DRC and LVS | clean, no DRC class beyond a stock block's | routing clean (0 router markers), LVS clean; DRC: 8 markers of M4.S.2, each inside the `fakeram_256x64` abstract, and none beyond those by `make check-macro-spacing` | R11 (`routing`, `lvs`, `drc`), open on a `tool:` row |
+| global-route overflow | none | none on any layer | R11 (as R9) |
+| SLVT share of standard-cell area | at most 28% | 4.4% | R11 (`make vt-share`) |
+| idle and quarter-load power ratios | at most 15% and 40% | idle 9.4% and quarter load 37.2% of 18.98 mW, extracted parasitics | R11 (`make signoff-power-ratio` on `final.v`, `final.spef`, run again alone) |
+| static IR drop at full-load power | at most 2.4% | 1.79% (VDD, 12.5 mV) and 2.08% (VSS, 14.6 mV) | R11 (`ir`) |
+| IR drop at 1.25 times full-load power | at most 3% per rail | 2.24% (VDD) and 2.60% (VSS) | R11 (`make ir-margin`) |
+| power at idle, quarter and full load | reported | 10.98, 16.26 and 28.18 mW, of which 9.2 mW of SRAM is an estimate from fixed figures | R11 (`make power`, TT, extracted) |
 
 ## Use
 
@@ -96,6 +103,7 @@ signed off. `make model` also needs Debian's `rumur`.
 | `make power` | idle, quarter-load and full-load power from the routed netlist and SPEF at TT: standard cells, SRAMs (an estimate from the specification's fixed figures) and total |
 | `make ir-margin` | the sign-off run's IR drop against 3% per rail at 1.25 times full-load power |
 | `make views`, `make check-views` | the hand-off views in `build/views/` (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC of `func` and `shift`), and their check; `make check-views-selftest` shows the check failing on spoilt copies |
+| `make clock-latency` | clock arrival of `clk` and `pclk` at the register clock pins at SS, TT and FF, one session a corner, for the integration notes |
 | `make pictures` | `die.png` and `routing.png` of the final database |
 | `make reset-xcheck`, `make reset-xcheck-synth` | four-state reset simulation (Icarus) of the final or the synthesized netlist |
 | `make scan-shift` | shift through every chain of the final netlist, against `scan_chains.txt` |
@@ -120,22 +128,18 @@ three-cycle write-data rule with a case that breaks it, the constraints for
 the `func` and `shift` modes, scan chains stitched by domain and location,
 the four-state reset simulation and the scan shift simulation (each seen to
 fail on a bad netlist, each passing on the final netlist), the frozen
-outline and its check, the power ratios with margin (idle 9.4%, quarter
-load 37.2% on the routed and extracted database), SLVT share, IR drop, and
-the flow from the RTL to a routed database with no router marker, two ECO
-rounds and GDS. In the whole sign-off run of record R10, 26 checks pass,
-among them slack (setup and hold at SS, TT and FF in both modes), clocks,
-routing, LVS, power and IR drop. The hand-off views pass their own check
-(`make check-views`, CHECK-VIEWS PASS on the views of R10, every compared
-arc within 10.1 ps).
+outline and its check, the power ratios with margin, SLVT share, IR drop,
+and the flow from the RTL to a routed database with no router marker, two
+ECO rounds and GDS, which `make` rebuilds from an empty build folder to the
+same figures (run R11). In the whole sign-off run of record R11, 27 checks
+pass, among them slack (setup and hold at SS, TT and FF in both modes),
+clocks, electrical, routing, LVS, power and IR drop. The hand-off views pass
+their own check (`make check-views`, CHECK-VIEWS PASS on the views of R11,
+every compared arc within 10.1 ps), and power at three loads, the IR margin
+and the clock latency come from the release database.
 
-Open, each sign-off miss with its row in `signoff/pending`:
+Open, the one sign-off miss, with its row in `signoff/pending`:
 
-- 4 pins are over the 320 ps slew limit at SS (3 at TT and FF), worst
-  `place17042/A` at 332.5 ps. The second ECO round sized their drivers
-  against the first round's parasitics, with BUFx24 left out because a clock
-  leaf rerouted to one read up to 118 ps of clock slew in its first trial,
-  and the rerouted wires read 20 to 35 ps above its estimate.
 - The drc check counts 8 markers of M4.S.2 (M4 spacing of 40 nm) at the pin
   edge of the predictor bank SRAM `u_pred_bank1`. Each lies between an M4
   supply rail and a pin of the kit's `fakeram_256x64` abstract, 24 nm
@@ -144,24 +148,34 @@ Open, each sign-off miss with its row in `signoff/pending`:
   markers in the die, all inside the four instances of that SRAM alone. The
   deck ran on 69 of the die's 345 windows, and the other three instances
   hold the same pairs (35 at each) in windows that the run did not draw.
+  Tried again under signoff 1.6d in run R11, with the same result. The
+  release run therefore reads SIGNOFF FAIL on drc alone.
 
 Also open, outside the sign-off command:
 
-- The hold cells number 2,621 instances (R8: 5,691), most of them on port
-  inputs, whose minimum input delay of 0 counts from the register nearest
-  the mean clock arrival. The aim of a few hundred is not met.
+- The hold cells number 2,626 instances named `hold*` in the final netlist
+  of R11 (the same in the rebuild of R10, whose record gave 2,621 by
+  another count; R8: 5,691), most of them on port inputs, whose minimum
+  input delay of 0 counts from the register nearest the mean clock arrival.
+  The aim of a few hundred is not met.
 - No global-route setup margin has been set from the drift of about 100 ps
   between global routing and extraction, since a new global route would
   discard the converged detailed route; the two ECO rounds take the drift
-  out on this layout.
+  out on this layout, and setup at SS has 0.78 ps to spare.
+- The power-ratio step of the recorded `make signoff` failed on a clash
+  with a stopped earlier run in the same build folder and was run again
+  alone (runs/ record R11).
 - One mutant survives: an entry's term of a group clock enable held at 1,
   which keeps one group's clock running and changes no output
   (specification, section 11.5).
 - The workload drops 7 of its 4,400 training updates at sustained load, and
   no check bounds that figure.
+- CI takes about 25 minutes against an aim of 20.
 - `duplicates` lists the credit-grant sequencer and the lowest-first picker
   as repeated RTL, the corner-loading lines of the view scripts, and the
   placement and routing tail that `flow/eco2.tcl` shares with
-  `flow/eco.tcl`, which was left unchanged so that R9's ECO database is
-  not built again.
-- Release 1.0: see runs/ record R10 for the release run.
+  `flow/eco.tcl`, which was left unchanged so that the first ECO round's
+  database is not built again.
+
+Release 1.0 is tagged `v1.0` on commit `b4a2aac`; its release run is in
+runs/ record R11.
