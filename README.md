@@ -23,7 +23,8 @@ of `94aceb2`). Its whole `signoff run` in `func` and `shift`, by
 `tool:` row of `signoff/pending`. Setup, hold, clock slew, port skew and
 every electrical limit pass at every corner in both modes, with routing,
 LVS, power and IR drop. The release run (`signoff run --release`, which
-allows nothing open) ends in SIGNOFF FAIL with 28 checks passed and drc failed, since a release counts the `tool:` row as a failure.
+allows nothing open) ends in SIGNOFF FAIL with 28 checks passed and `drc`
+failed, since a release counts the `tool:` row as a failure.
 
 - `drc`: the deck counts M4.S.2 markers inside the kit's SRAM abstract
   `fakeram_256x64`, whose M4 supply rails end 24 nm from its edge pins
