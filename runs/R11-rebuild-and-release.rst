@@ -212,6 +212,14 @@ In the checkout of b4a2aac on the same build folder:
   to 438 (370) at FF; ``pclk`` at 159 to 212 (175), 119 to 156 (129) and
   96 to 125 (104) ps, the same as R10.
 
+Continuous integration
+======================
+
+A dry run of ``.ci/run`` (``env CI=true HOME= bash .ci/run``) on a fresh
+clone of commit 19e1556, beside the last minutes of the power-ratio step
+above, passed its 8 steps in 1,002 s: check-cases 5 s, assert-cases 47 s,
+reset-xcheck-synth 168 s, test 220 s, and early last at 1,002 s.
+
 Not done
 ========
 
