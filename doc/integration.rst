@@ -18,11 +18,15 @@ ports and protocol rules are defined in *Bajada-cm coherence master:
 specification* and *Bajada-cm coherence master: interface*, cited below as
 "specification" and "interface" with a section number.
 
-The layout handed off is that of run R9, built by the flow of commit
-0b8a123 from the RTL of commit 94aceb2. Its whole sign-off run
-ends with SIGNOFF FAIL, so the block is not signed off. Only a line that
-reads SIGNOFF PASS signs the block off, and the misses of run R9 are listed
-in the README and in ``signoff/pending``.
+The layout handed off is release 1.0, the layout of run R11 (its trial C of
+the second ECO round), built by the flow of commit b4a2aac (tag ``v1.0``)
+from the RTL of commit 94aceb2. Its whole sign-off run ends with SIGNOFF
+OPEN, with ``drc`` open on a row of ``signoff/pending`` whose reason starts
+with ``tool:`` (markers inside the kit's ``fakeram_256x64`` abstract), and
+its release run, which allows nothing open, with SIGNOFF FAIL on ``drc``
+alone. The block is therefore not signed off. Only a line that reads
+SIGNOFF PASS signs the block off, and the miss is listed in the README and
+in ``signoff/pending``.
 
 A figure measured on a layout names its run. Rules, budgets, port counts, the
 outline and the bump pattern do not depend on the layout, and each cites the
@@ -80,7 +84,8 @@ or 1.248 um apart. The supply pins are the M9 straps of section 4.2.
 
 The final database of run R9 holds 610 pins on the west edge,
 669 on the east edge and 103 on the north edge, against
-610, 669 and 103 in the table.
+610, 669 and 103 in the table. No later stage moves a pin, and the views of
+run R11 carry the same 1,382 pins (``make check-views``).
 
 4 Supply
 ========
@@ -142,15 +147,15 @@ bumps directly and has no level below it, so it takes the whole limit. None of
 the 3% is left for the top level.
 
 Sign-off measures the static drop at its full-load power figure, which was
-40.0 mW in run R9. ``make ir-margin`` scales the drop of each rail
-by 1.25 and holds it against 3%. The results of run R9 are given in the
-following table.
+40.06 mW in run R11. ``make ir-margin`` scales the drop of each rail
+by 1.25 and holds it against 3%. The results of run R11 are given in the
+following table (run R9 gave the same percentages at 40.0 mW).
 
 =====  ======================  =====  =========================  =====
 rail   drop at full load       limit  drop at 1.25 times power   limit
 =====  ======================  =====  =========================  =====
 VDD    1.79%                   2.4%   2.24%                      3%
-       (12.6 mV)
+       (12.5 mV)
 VSS    2.08%                   2.4%   2.60%                      3%
        (14.6 mV)
 =====  ======================  =====  =========================  =====
@@ -416,7 +421,8 @@ the shift mode takes both resets as held inactive while the chains shift.
 The order of each chain is written by the flow to ``scan_chains_ordered.txt``
 in its build folder. It is not one of the views of section 10.
 ``make scan-shift`` checks the final netlist against it and shifts a random
-pattern through every chain. On run R9 it gives SCAN-SHIFT PASS (8 chains, no bit wrong).
+pattern through every chain. On run R11 it gives SCAN-SHIFT PASS (8 chains,
+no bit wrong), as it did on run R9.
 
 10 Views
 ========
