@@ -200,7 +200,9 @@ In the checkout of b4a2aac on the same build folder:
 
 * ``make views`` and ``make check-views``: CHECK-VIEWS PASS, 36 arcs
   compared, the widest within 10.1 ps (hold of ``sl_wdat_data[45]`` at SS,
-  limit 15.1 ps) and ``fb_rdat_valid`` within 1.6 ps.
+  limit 15.1 ps) and ``fb_rdat_valid`` within 1.6 ps. ``make
+  check-views-selftest`` on these views: CHECK-VIEWS-SELFTEST PASS in
+  151 s, each of the six spoilt copies failing its own item.
 * ``make power``: 10.98, 16.26 and 28.18 mW at idle, quarter and full load
   (standard cells 1.78, 7.06 and 18.98 mW, SRAMs 9.2 mW, an estimate).
 * ``make ir-margin``: IR-MARGIN PASS, 2.24% (VDD) and 2.60% (VSS) at 1.25
