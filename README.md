@@ -171,11 +171,12 @@ Also open, outside the sign-off command:
   (specification, section 11.5).
 - The workload drops 7 of its 4,400 training updates at sustained load, and
   no check bounds that figure.
-- CI: a dry run of `.ci/run` on a fresh clone of commit `19e1556`, with an
-  empty HOME, passed its 8 steps in 1,002 s (16.7 minutes) on this
-  machine's 15 cores; the dry runs before it took 1,495 to 1,499 s on the
-  earlier machine, against the aim of 20 minutes. The commits after it
-  change documents alone.
+- CI: dry runs of `.ci/run` on fresh clones of commits `19e1556` and
+  `9dc5d9d`, with an empty HOME, passed their 8 steps in 1,002 s and 975 s
+  on this machine's 15 cores; the dry runs before them took 1,495 to
+  1,499 s on the earlier machine, against the aim of 20 minutes, so the
+  gain comes from the machine. The commits after `9dc5d9d` change
+  documents alone.
 - `duplicates` lists the credit-grant sequencer and the lowest-first picker
   as repeated RTL, the corner-loading lines of the view scripts, and the
   placement and routing tail that `flow/eco2.tcl` shares with
