@@ -56,9 +56,9 @@ checkout of its commit:
   allowed on data nets (not on clock leaves), and the pass repeats, up to
   three times, until no new driver is found. 70 drivers were sized in one
   pass (the second found none), 114 cells changed.
-* Trial B (f80eb61, left on a branch): as trial A, with the candidates
-  tried in order of area, faster flavours offered, and setup repaired with a
-  margin of 20 ps instead of 10 ps. The candidate list of trials A and C is
+* Trial B (f80eb61, a commit on a local branch, not on main): as trial A,
+  with the candidates tried in order of area, faster flavours offered, and
+  setup repaired with a margin of 20 ps instead of 10 ps. The candidate list of trials A and C is
   sorted by name (a sort for unique names), so that a BUFx2 tries BUFx10
   before BUFx3; trial B was to fix that.
 * Trial C (9b48692): as trial A, and a data driver that no stronger cell of
