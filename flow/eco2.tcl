@@ -69,7 +69,11 @@ global_route -start_incremental
 # Placement put a few input buffers by their loads, far from the pin. The
 # port then carries the whole wire, which the timing model of the block can
 # only lump into its pin capacitance. Such a buffer is moved beside its pin
-# and sized to drive the wire inside the block.
+# and sized to drive the wire inside the block. Hold repair may have put
+# delay cells (HB*) between the port and its buffer: in run R12 the delay
+# cell of sl_wdat_data[41] stood 50 um from the pin and drove 50 um of wire
+# to the buffer, at 320 ps at SS. Such delay cells move to the pin with
+# the buffer, and count as changed cells, so that they are legalized.
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -77,6 +81,16 @@ foreach bterm [$block getBTerms] {
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] != 1} continue
     set inst [[lindex $iterms 0] getInst]
+    set delays {}
+    while {[string match HB* [[$inst getMaster] getName]]} {
+        lappend delays $inst
+        set loads [lmap iterm [[[output_iterm $inst] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+    }
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set box [$bterm getBBox]
     lassign [$inst getLocation] x y
@@ -89,9 +103,14 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
     $inst setLocation $x $y
     lappend touched_nets [$bterm getNet] [[output_iterm $inst] getNet]
+    foreach delay $delays {
+        $delay setLocation $x $y
+        dict set masters [$delay getName] moved
+        lappend touched_nets [[output_iterm $delay] getNet]
+    }
     incr moved
-    puts [format "eco2: input buffer %s of %s moved to %.2f, %.2f, %s -> BUFx6f_ASAP7_75t_L" \
-        [$inst getName] [$bterm getName] [micron $x] [micron $y] $master]
+    puts [format "eco2: input buffer %s of %s moved to %.2f, %.2f with %d delay cells, %s -> BUFx6f_ASAP7_75t_L" \
+        [$inst getName] [$bterm getName] [micron $x] [micron $y] [llength $delays] $master]
 }
 
 # ----------------------------------------------------------------------------
@@ -239,6 +258,28 @@ proc slew_violators {} {
 # for the drivers ahead of a larger cell, whose input load has grown.
 set_max_transition 290 [current_design]
 set sized [dict create]
+set slew_splits 0
+
+# A driver that no size brings under the bar drives a wire too long for its
+# loads: in run R12 a BUFx12 drove 23 loads spread over 93 um, and three
+# rounds of sizing left 392 ps at the farthest. The farther half of its
+# loads then gets a buffer of its own at their centre, sized like a driver.
+proc split_net {inst} {
+    set output [[output_iterm $inst] getNet]
+    lassign [$inst getLocation] x0 y0
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} { return NULL }
+    set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 3 }]] / double([llength $far]))}]
+    buffer_loads $output [lmap sink $far { lindex $sink 1 }] BUFx4f_ASAP7_75t_SL \
+        ${::stage}_slew_split_[incr ::slew_splits] $x $y
+}
 
 proc repair_slew {} {
     for {set pass 1} {$pass <= 3} {incr pass} {
@@ -250,6 +291,13 @@ proc repair_slew {} {
             set master [[$inst getMaster] getName]
             set after [size_for_slew $inst $watched 265 1]
             dict set ::sized [$inst getName] 1
+            if {$after > 290 && [set copy [split_net $inst]] ne "NULL"} {
+                set copy_slew [size_for_slew $copy [net_loads [[$copy findITerm Y] getNet]] 265 1]
+                dict set ::sized [$copy getName] 1
+                set watched [net_loads [[output_iterm $inst] getNet]]
+                set after [tcl::mathfunc::max $copy_slew {*}[lmap pin $watched { pin_slew $pin }]]
+                puts [format "eco2: %s split, far loads behind %s" [$inst getName] [$copy getName]]
+            }
             incr count
             puts [format "eco2: %-44s %7.1f -> %7.1f ps, %s -> %s" $name $slew $after $master [[$inst getMaster] getName]]
         }
@@ -365,6 +413,178 @@ dict for {pin corners} $arrivals {
     puts [format "eco2: %s at %.1f ps from the mean, %.1f ps after %s, clock slew %.1f ps" \
         $register $offset [slow_offset $pin $mean] [lindex $best 1] [pin_slew $pin]]
 }
+
+# ----------------------------------------------------------------------------
+# Balance pads on late launch clocks
+# ----------------------------------------------------------------------------
+
+# The tree stage pads early subtrees (clock_balance.tcl) on placement
+# parasitics. In run R12 the routed tree left the fabric port register
+# u_fabric_port.crsp_id[3] 61.8 ps after the mean at SS behind 13 pads, and
+# the same register launched the worst setup path of its last round (-1.4 ps,
+# captured 163 ps earlier). A port register later than the mean by more
+# than the target, and a register that launches a path under the judged
+# setup target, lose pads of their own clock path, nearest the register
+# first.
+# A pad goes only where every timing endpoint clocked through it keeps the
+# setup margin after losing the pad's delay, and no port register below it
+# falls earlier than the target. Hold is repaired after this section.
+set pad_margin 20.0
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# The pads on the clock path of a clock pin, nearest the pin first
+proc clock_pads {iterm} {
+    set pads {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set inst [net_driver $net]
+        if {$inst eq "NULL"} break
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            if {[string match clock_balance_* [$inst getName]]} { lappend pads $inst }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $pads
+}
+
+# The timing endpoints clocked through a pad (register and macro inputs,
+# gate enables) and the clock pins of the port registers below it
+proc pad_cone {pad} {
+    set endpoints {}
+    set port_pins {}
+    set pending [list [[$pad findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+                lappend endpoints [get_pins [$inst getName]/ENA]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                set clock_pin [[$iterm getMTerm] getName]
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && [[$other getMTerm] getName] ne $clock_pin
+                        && [$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                        lappend endpoints [get_pins [$inst getName]/[[$other getMTerm] getName]]
+                    }
+                }
+                if {[dict exists $::port_registers [$inst getName]]} {
+                    lappend port_pins [get_pins [$inst getName]/$clock_pin]
+                }
+            }
+        }
+    }
+    list $endpoints $port_pins
+}
+
+proc worst_setup {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+# Brings the timing up to date once (each call walks every endpoint)
+proc earliest_port {pins mean} {
+    if {![llength $pins]} { return 1e9 }
+    sta::worst_slack_cmd max
+    set earliest 1e9
+    foreach pin $pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set earliest [expr {min($earliest, ([dict get $times clk slow] - $mean) * 1e12)}]
+    }
+    return $earliest
+}
+
+proc move_loads {from to} {
+    foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $to
+    }
+}
+
+# Takes out one pad if its cone allows, and says whether it did. Retiming
+# the cone of a pad for each trial took minutes on R12's database, so the
+# cone is judged from the timing before the change: without the pad, every
+# register and gate below it is clocked earlier by the pad's delay, which
+# takes at most that delay from the setup slack of its endpoints.
+proc trim_pad {pad reason} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set name [$pad getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    lassign [pad_cone $pad] endpoints port_pins
+    set worst [worst_setup $endpoints]
+    if {$worst - $delay < $::pad_margin
+        || [earliest_port $port_pins $::mean] - $delay < -$::port_skew_target} { return 0 }
+    move_loads $output $input
+    puts [format "eco2: pad %s out (%s), %.1f ps, %d endpoints below at %.1f ps or more" \
+        $name $reason $delay [llength $endpoints] $worst]
+    set ::touched_nets [lsearch -all -inline -not -exact $::touched_nets $output]
+    lappend ::touched_nets $input
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    incr ::pads_trimmed
+    return 1
+}
+
+set pads_trimmed 0
+set mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+set late {}
+sta::worst_slack_cmd max
+dict for {pin corners} $arrivals {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $port_registers [$inst getName]]} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {([dict get $times clk slow] - $mean) * 1e12 > $port_skew_target} { lappend late $pin }
+}
+foreach pin $late {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    foreach pad [clock_pads [sta::sta_to_db_pin $pin]] {
+        if {[slow_offset $pin $mean] <= $port_skew_target} break
+        if {![trim_pad $pad "[$inst getName] late"]} break
+    }
+}
+# The launch side is worked for the paths under the judged setup target
+# (10 ps), once for each launching register, and stops at its first pad
+# that must stay.
+set launches [dict create]
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 50 \
+                 -endpoint_path_count 1 -slack_max 10] {
+    set start [get_property $end startpoint]
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint slack_max] >= 10} continue
+    # A register's path starts at its output pin; a port's has no pad
+    if {[string first / [get_full_name $start]] < 0} continue
+    set launch [[sta::sta_to_db_pin $start] getInst]
+    if {[dict exists $launches [$launch getName]]} continue
+    dict set launches [$launch getName] 1
+    if {[[$launch getMaster] isBlock] || [set clock_pin [$launch findITerm CLK]] eq "NULL"} continue
+    foreach pad [clock_pads $clock_pin] {
+        if {[get_property $endpoint slack_max] >= $pad_margin} break
+        if {![trim_pad $pad "launch of [get_full_name $endpoint]"]} break
+    }
+}
+puts "eco2: $pads_trimmed balance pads taken out"
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -517,9 +737,11 @@ dict for {key value} $after_repair {
 }
 puts $summary [format "%-26s %10d" input_buffers_moved $moved]
 puts $summary [format "%-26s %10d" slew_sized_drivers [dict size $sized]]
+puts $summary [format "%-26s %10d" slew_split_nets $slew_splits]
 puts $summary [format "%-26s %10d" clock_leaves_sized [dict size $leaves]]
 puts $summary [format "%-26s %10d" clock_leaves_split $split]
 puts $summary [format "%-26s %10d" port_clock_buffers $delayed]
+puts $summary [format "%-26s %10d" balance_pads_taken_out $pads_trimmed]
 puts $summary [format "%-26s %10d" changed_cells [llength $changed]]
 puts $summary [format "%-26s %10d" rerouted_nets $rerouted]
 close $summary
