@@ -566,16 +566,23 @@ foreach pin $late {
 }
 # The launch side is worked for the paths under the judged setup target
 # (10 ps), once for each launching register, and stops at its first pad
-# that must stay.
-set launches [dict create]
+# that must stay. The paths are read into database objects first, since a
+# path of the timer does not outlive a change to the netlist (the first
+# trial of round 1 on R12's database stopped on an assertion of the timer
+# when it read a path after a pad had gone). Paths from or to a port have
+# no pad of their own to lose and are left.
+set launch_paths {}
 foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 50 \
                  -endpoint_path_count 1 -slack_max 10] {
     set start [get_property $end startpoint]
     set endpoint [get_property $end endpoint]
+    if {[string first / [get_full_name $start]] < 0 || [string first / [get_full_name $endpoint]] < 0} continue
+    lappend launch_paths [[sta::sta_to_db_pin $start] getInst] [sta::sta_to_db_pin $endpoint]
+}
+set launches [dict create]
+foreach {launch end_iterm} $launch_paths {
+    set endpoint [get_pins [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]]
     if {[get_property $endpoint slack_max] >= 10} continue
-    # A register's path starts at its output pin; a port's has no pad
-    if {[string first / [get_full_name $start]] < 0} continue
-    set launch [[sta::sta_to_db_pin $start] getInst]
     if {[dict exists $launches [$launch getName]]} continue
     dict set launches [$launch getName] 1
     if {[[$launch getMaster] isBlock] || [set clock_pin [$launch findITerm CLK]] eq "NULL"} continue

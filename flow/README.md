@@ -309,21 +309,29 @@ follow, each judged on its own routed result (`eco_rounds.sh`). A round
 SPEF of the round before it and works mostly by sizing in place, so that
 the routed wires keep their extracted parasitics while each change is
 judged. A few input buffers that placement put far from their pins are
-moved beside them. The driver of every pin over 290 ps at SS is sized to
+moved beside them, with any delay cells that hold repair put between the
+port and the buffer. The driver of every pin over 290 ps at SS is sized to
 the first cell that brings its loads under 265 ps, or else the first within
-3% of the best, since the largest cells buy little on a long wire; the pass
-repeats for drivers whose loads grew. Data drivers may take BUFx24 and, where
+3% of the best, since the largest cells buy little on a long wire; a
+driver that no size brings under 290 ps hands the farther half of its loads
+to a new buffer at their centre. The pass repeats for drivers whose loads
+grew. Data drivers may take BUFx24 and, where
 no stronger cell of their flavour helps, a faster flavour (R, L, SL);
 clock leaves may not. The candidates are tried in the order of their names
 (BUFx10 ahead of BUFx3); trial B of run R11 tried them by area, with setup
 repaired at a 20 ps margin, and left four pins over the bar (runs/ record
 R11).
-Setup is repaired by sizing and threshold swaps alone. Clock leaf buffers with a register over 60 ps at SS
-are sized for 57 ps (60 ps at TT read 62 to 64 ps at SS on the first
-round's database), and a leaf that no size brings under 60 ps is split by
-a copy of its buffer. Port registers clocked more than 45 ps ahead of the
+Setup is repaired by sizing and threshold swaps alone. Clock leaf buffers
+with a register over 57 ps at SS are sized for 54 ps (the target of 55 ps at
+TT reads about 57 ps at SS; 60 ps at TT read 62 to 64 ps at SS on the first
+round's database of R11), and a leaf that no size brings under 57 ps is
+split by a copy of its buffer. Port registers clocked more than 45 ps ahead of the
 mean arrival at SS get a buffer or delay cell at their clock pin, chosen
-for the arrival nearest the mean with the clock slew under 55 ps. Hold is
+for the arrival nearest the mean with the clock slew under 55 ps. A port
+register more than 45 ps after the mean, and a register that launches a
+path under +10 ps of setup, loses pads of the clock balance from its own
+clock path, nearest first, where every endpoint clocked through the pad
+keeps 20 ps of setup after losing the pad's delay. Hold is
 repaired last, with 15 ps of extra hold uncertainty at the registers that
 got a clock buffer, because their new clock nets are timed without wires. Every net whose pins changed is routed again.
 
