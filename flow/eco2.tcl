@@ -564,6 +564,52 @@ foreach pin $late {
         if {![trim_pad $pad "[$inst getName] late"]} break
     }
 }
+# A late port register with no pad left to lose is brought earlier by the
+# buffers of its clock path, nearest first (three at most): each takes the
+# stronger cell of its function that clocks the register earliest, where
+# the endpoints below it keep the setup margin, its loads' clock slew stays
+# under 54 ps at SS and no port register below it falls earlier than the
+# target. In a trial round on R12's round-3 database the last miss was the
+# read-buffer registers u_read_buffer.rdat_data[105..115], 57.7 ps after
+# the mean at SS behind no pad; on that round's result this section moved
+# the read buffer's leaf buffers (BUFx8 to BUFx12f) 9 to 10 ps earlier.
+proc size_clock_driver {driver pin} {
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    lassign [pad_cone $driver] endpoints port_pins
+    set floor [expr {min([worst_setup $endpoints], $::pad_margin)}]
+    set start [slow_offset $pin $::mean]
+    set best [list $start $master]
+    foreach candidate [stronger_cells $master] {
+        replace_cell $name $candidate
+        set offset [slow_offset $pin $::mean]
+        set slew [tcl::mathfunc::max 0 {*}[lmap load [net_loads [[$driver findITerm Y] getNet]] { pin_slew $load }]]
+        if {$offset < [lindex $best 0] && $slew <= 54 && [worst_setup $endpoints] >= $floor
+            && [earliest_port $port_pins $::mean] >= -$::port_skew_target} {
+            set best [list $offset $candidate]
+        }
+    }
+    replace_cell $name [lindex $best 1]
+    if {[lindex $best 1] ne $master} {
+        puts [format "eco2: clock driver %s %s -> %s, %s %.1f -> %.1f ps from the mean" \
+            $name $master [lindex $best 1] [get_full_name $pin] $start [lindex $best 0]]
+    }
+}
+set sized_clock_drivers [dict create]
+foreach pin $late {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+        if {[slow_offset $pin $mean] <= $port_skew_target} break
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {![dict exists $sized_clock_drivers [$driver getName]]} {
+            dict set sized_clock_drivers [$driver getName] 1
+            size_clock_driver $driver $pin
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # The launch side is worked for the paths under the judged setup target
 # (10 ps), once for each launching register, and stops at its first pad
 # that must stay. The paths are read into database objects first, since a
@@ -749,6 +795,7 @@ puts $summary [format "%-26s %10d" clock_leaves_sized [dict size $leaves]]
 puts $summary [format "%-26s %10d" clock_leaves_split $split]
 puts $summary [format "%-26s %10d" port_clock_buffers $delayed]
 puts $summary [format "%-26s %10d" balance_pads_taken_out $pads_trimmed]
+puts $summary [format "%-26s %10d" late_clock_drivers_tried [dict size $sized_clock_drivers]]
 puts $summary [format "%-26s %10d" changed_cells [llength $changed]]
 puts $summary [format "%-26s %10d" rerouted_nets $rerouted]
 close $summary
