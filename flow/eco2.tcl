@@ -264,20 +264,27 @@ set slew_splits 0
 # loads: in run R12 a BUFx12 drove 23 loads spread over 93 um, and three
 # rounds of sizing left 392 ps at the farthest. The farther half of its
 # loads then gets a buffer of its own at their centre, sized like a driver.
-proc split_net {inst} {
-    set output [[output_iterm $inst] getNet]
+# The farther half of a driver's sink pins, by distance from the driver,
+# their centre, and the count of all its sinks
+proc far_half {inst} {
     lassign [$inst getLocation] x0 y0
     set sinks {}
-    foreach iterm [$output getITerms] {
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
         lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
     }
-    if {[llength $sinks] < 2} { return NULL }
     set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 3 }]] / double([llength $far]))}]
-    buffer_loads $output [lmap sink $far { lindex $sink 1 }] BUFx4f_ASAP7_75t_SL \
+    set count [expr {double(max(1, [llength $far]))}]
+    set x [expr {round([tcl::mathop::+ 0 {*}[lmap sink $far { lindex $sink 2 }]] / $count)}]
+    set y [expr {round([tcl::mathop::+ 0 {*}[lmap sink $far { lindex $sink 3 }]] / $count)}]
+    list [lmap sink $far { lindex $sink 1 }] $x $y [llength $sinks]
+}
+
+proc split_net {inst} {
+    lassign [far_half $inst] far x y count
+    if {$count < 2} { return NULL }
+    buffer_loads [[output_iterm $inst] getNet] $far BUFx4f_ASAP7_75t_SL \
         ${::stage}_slew_split_[incr ::slew_splits] $x $y
 }
 
@@ -337,18 +344,8 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 proc split_leaf {inst} {
-    set output [[$inst findITerm Y] getNet]
-    lassign [$inst getLocation] x0 y0
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
-    }
-    set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 3 }]] / double([llength $far]))}]
-    buffer_loads [[$inst findITerm A] getNet] [lmap sink $far { lindex $sink 1 }] \
+    lassign [far_half $inst] far x y
+    buffer_loads [[$inst findITerm A] getNet] $far \
         [[$inst getMaster] getName] [$inst getName]_split$::round $x $y
 }
 
