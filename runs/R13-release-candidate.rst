@@ -55,3 +55,52 @@ Changes to the later rounds
   function that clocks it earliest, under the same setup and port-skew
   conditions and with their loads' clock slew under 54 ps at SS (see
   below).
+
+Trial rounds on R12's databases
+===============================
+
+Each trial ran ``flow/eco2.tcl`` as one more round on a database of R12,
+in a build folder of its own, followed by the stage's extraction and its
+judge at SS, TT and FF in both modes. Figures are the judge's (func, the
+worse of the two modes where both are judged).
+
+* Round 4 on R12's round-3 database, with the first three changes (the
+  script of ``b38d5fd``, with its write of the database wrapped to print
+  any error; no path had to be read after a pad went): 164 input
+  buffers moved to their pins with their delay cells (144 of
+  ``sl_wdat_data``, 20 of ``fb_rdat_data``), 17 drivers sized, 3 nets
+  split, 2 pads taken out (``clock_balance_24521123`` on the clock path of
+  ``u_fabric_port.crsp_group[0]`` and ``crsp_id[3]``, 21.2 ps, and
+  ``clock_balance_34721225`` above ``u_fabric_port.snoop_line[0]``,
+  21.5 ps), 359 cells changed, routed with no marker. Judged:
+
+  ==============================  ========  ========  ========  ========
+  item                            SS        TT        FF        target
+  ==============================  ========  ========  ========  ========
+  setup (ps)                      +13.2                         +10
+  hold (ps)                       +13.5     +10.9     +4.1      +3
+  data slew (ps)                  289.3     273.8     269.9     300
+  clock slew (ps)                           54.4                55
+  port-register skew (ps)         57.7      38.8      29.2      55
+  router markers                  0                             0
+  ==============================  ========  ========  ========  ========
+
+  The one miss was the port skew of the read buffer's registers
+  ``u_read_buffer.rdat_data[105..115]``, 57.7 ps after the mean at SS
+  (mean 537.5 ps), behind no pad of the balance: the fourth change.
+* Round 5 on that result, with the fourth change: 16 clock drivers of the
+  read buffer (BUFx8 and BUFx12 to BUFx12f) brought its port registers 9
+  to 10 ps nearer the mean in the session (from 45 to 55 ps after it to 35
+  to 46 ps). The round was stopped in detailed routing and not judged,
+  because with both builds of record in detailed routing the machine's 47 GB
+  left no room for a third database (below).
+* Round 1 on R12's first-ECO-stage database (the input of the run of
+  record's first round): the first attempt stopped on an assertion of the
+  timer, which read a path after a pad had gone; ``2a52de4`` reads the
+  paths into database objects first. The second attempt changed 743 cells
+  and was killed by the kernel for want of memory in detailed routing,
+  beside the two builds of record.
+
+A first attempt of round 4 stopped when writing its database, because its
+script was edited while it ran: OpenROAD reads a script as it goes, so the
+later trials ran from copies of the flow's files.
