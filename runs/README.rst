@@ -60,6 +60,13 @@ R11    table gate, 94aceb2     second ECO      9.0       0         4.9      0 (G
 R11    table gate, 94aceb2     second ECO      0.8       0         4.9      0 (GRT)     0        9,204 um2
        (trial C)               round, routed, 
                                extracted
+R12    table gate, 94aceb2     clock tree      -3.6      not read  -1.8     0.72%       not run  9,095 um2
+       (new tree)
+R12    table gate, 94aceb2     global route    -16.1     not read  1.8      0 (GRT)     not run  not read
+R12    table gate, 94aceb2     ECO, routed,    -111.5    not read  not read 0 (GRT)     3        not read
+                               extracted
+R12    table gate, 94aceb2     third later     -1.4      -2.6      6.0      0 (GRT)     0        9,165 um2
+                               round, final
 =====  ======================  ==============  ========  ========  =======  ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -69,5 +76,10 @@ end with no marker left. R10 ran a second ECO round on R9's repaired
 database, and its last row is the layout of its whole sign-off run. R11
 built everything again from the sources and repeated R9 and R10 to the
 last digit, then ran three trials of the second ECO round on the same
-repaired database; trial C is the layout of record and of release 1.0. The
-records of the runs are in the files beside this one.
+repaired database; trial C is the layout of record and of release 1.0.
+R12 built a new clock tree on R11's placed database and ran the judged
+later ECO rounds; its ECO row is the first later round's input as that
+round read it (setup before its repairs, hold at SS), and its last row is
+the final database after three rounds, which missed the rounds' targets
+and was not signed off. The records of the runs are in the files beside
+this one.
