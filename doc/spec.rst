@@ -1235,6 +1235,18 @@ them. The tree is built as follows.
    buffers to arrive 100 ps ahead of the median register, a lead that its
    clock-to-output time covers at the fast corner.
 
+The pads of step 4 are set on placement parasitics, and routing moves the
+arrivals. After routing, each later ECO round may therefore change the tree
+in two ways, each judged again on its own routed result. A port register
+more than 45 ps after the mean, or a register that launches a path under
++10 ps of setup, loses pads on its own clock path, nearest first, where
+every register clocked through the pad keeps 20 ps of setup and no port
+register below it falls more than 45 ps before the mean. A late port
+register with no pad to lose has up to three buffers of its clock path
+sized to the stronger cell of their function that clocks it earliest,
+under the same conditions and with the clock slew of their loads under
+54 ps at SS.
+
 With leaves of 30 registers within 60 um on BUFx4 (run R8), 1,309 of 9,421
 clock pins were over the 60 ps slew limit at TT. The root nets carry no
 double-spacing rule, because global routing overflowed on them and dropped

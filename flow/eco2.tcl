@@ -59,6 +59,43 @@ foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
 }
 foreach net [dict values $marker_nets] { lappend touched_nets $net }
 puts "eco2: [dict size $marker_nets] nets with router markers routed again"
+
+# A marker between a macro and a net is a via of the net on the last track
+# beside the macro's edge. In run R13 detailed routing, the first ECO stage
+# and all three later rounds left the same three M2 spacing markers at the
+# west edge of u_write_buffer.u_wbuf_ram0: VIA23 on the M3 track 27 nm from
+# the edge, whose M2 pad stood 13 nm from the macro's M2 obstruction, and
+# routing the two nets again from scratch put the vias back. Each such
+# marker gets a routing obstruction on its layer, 50 nm wide along the
+# macro's edge and 0.6 um longer than the marker at each end, so that the
+# router keeps its vias off that track there. The obstructions stay in the
+# database, so that no later round puts the vias back.
+set macro_strips 0
+set units [$block getDbUnitsPerMicron]
+foreach {-> record} [regexp -all -inline {violation type: [^\n]*\n([^\n]*\n[^\n]*)} $text] {
+    if {![regexp {inst:(\S+)} $record -> name]
+        || ![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $record -> x0 y0 x1 y1 layer]} continue
+    set macro [$block findInst $name]
+    if {$macro eq "NULL"} { set macro [$block findInst [string map {\\ {}} $name]] }
+    if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} continue
+    lassign [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $units)} }] x0 y0 x1 y1
+    set box [$macro getBBox]
+    set width [expr {round(0.05 * $units)}]
+    set reach [expr {round(0.6 * $units)}]
+    if {$x1 <= [$box xMin]} {
+        set strip [list [expr {[$box xMin] - $width}] [expr {$y0 - $reach}] [$box xMin] [expr {$y1 + $reach}]]
+    } elseif {$x0 >= [$box xMax]} {
+        set strip [list [$box xMax] [expr {$y0 - $reach}] [expr {[$box xMax] + $width}] [expr {$y1 + $reach}]]
+    } elseif {$y1 <= [$box yMin]} {
+        set strip [list [expr {$x0 - $reach}] [expr {[$box yMin] - $width}] [expr {$x1 + $reach}] [$box yMin]]
+    } elseif {$y0 >= [$box yMax]} {
+        set strip [list [expr {$x0 - $reach}] [$box yMax] [expr {$x1 + $reach}] [expr {[$box yMax] + $width}]]
+    } else continue
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+    incr macro_strips
+    puts [format "eco2: obstruction on %s beside %s at %.3f %.3f %.3f %.3f" $layer [$macro getName] \
+        {*}[lmap v $strip { micron $v }]]
+}
 remove_fillers
 global_route -start_incremental
 
@@ -281,7 +318,43 @@ proc far_half {inst} {
     list [lmap sink $far { lindex $sink 1 }] $x $y [llength $sinks]
 }
 
+# A net of one sink, a pin or a port, gets its buffer midway between the
+# driver and the sink, ahead of the sink on the driver's side, so that a
+# port keeps its net. In run R13 placement put the buffer of
+# fb_wdat_data[21] beside the register that feeds it, 122 um from its pin,
+# and the port read 385 ps of slew at SS behind a BUFx16f, since the
+# wire's resistance and not the driver sets it; and a BUFx16f drove one
+# output buffer 120 um away at 303 ps.
+proc split_single {inst} {
+    set driver [output_iterm $inst]
+    set net [$driver getNet]
+    set sinks [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set ports [$net getBTerms]
+    if {[llength $sinks] + [llength $ports] != 1} { return NULL }
+    if {[llength $sinks]} {
+        lassign [[[lindex $sinks 0] getInst] getLocation] x1 y1
+    } else {
+        set box [[lindex $ports 0] getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+    }
+    lassign [$inst getLocation] x0 y0
+    set name ${::stage}_slew_split_[incr ::slew_splits]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+    set input [odb::dbNet_create $::block ${name}_net]
+    $input setSigType [$net getSigType]
+    $driver disconnect
+    $driver connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lappend ::touched_nets $net $input
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc split_net {inst} {
+    if {[set buffer [split_single $inst]] ne "NULL"} { return $buffer }
     lassign [far_half $inst] far x y count
     if {$count < 2} { return NULL }
     buffer_loads [[output_iterm $inst] getNet] $far BUFx4f_ASAP7_75t_SL \
@@ -751,10 +824,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
-    set moved 0
+    set retry_moved 0
     foreach inst [concat $blocked $free] {
         if {$inst ni $blocked && [$inst getLocation] eq [dict get $origins [$inst getName]]} continue
-        incr moved
+        incr retry_moved
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -763,7 +836,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     global_connect
     global_route -end_incremental
-    puts "eco2: router stopped on DRT-1231, $moved cells moved, attempt [expr {$attempt + 1}]"
+    puts "eco2: router stopped on DRT-1231, $retry_moved cells moved, attempt [expr {$attempt + 1}]"
 }
 
 set fill_cells {}
@@ -786,6 +859,7 @@ dict for {key value} $after_repair {
     puts $summary [format "%-26s %10.1f" repaired_${key}_wns_ps $value]
 }
 puts $summary [format "%-26s %10d" input_buffers_moved $moved]
+puts $summary [format "%-26s %10d" macro_edge_obstructions $macro_strips]
 puts $summary [format "%-26s %10d" slew_sized_drivers [dict size $sized]]
 puts $summary [format "%-26s %10d" slew_split_nets $slew_splits]
 puts $summary [format "%-26s %10d" clock_leaves_sized [dict size $leaves]]

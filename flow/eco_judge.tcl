@@ -63,19 +63,31 @@ judge hold [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_target above
 # ----------------------------------------------------------------------------
 
 # Clock pins are the register and clock-gate clock inputs; every other pin
-# with a slew is data
+# with a slew is data, and so is every port but the clock ports. In run R13
+# the judge read pins alone, passed the rounds at 303 ps, and the sign-off
+# run then found fb_wdat_data[21] at 385 ps at SS.
 set clock_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
 set data_slew 0.0
 set clock_slew 0.0
 set worst_data ""
-foreach pin [get_pins -hierarchical *] {
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set data_ports [lmap port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set port
+}]
+set data_port_names [dict create]
+foreach port $data_ports { dict set data_port_names [get_full_name $port] 1 }
+foreach pin [concat [get_pins -hierarchical *] $data_ports] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew eq "INF"} continue
     set name [get_full_name $pin]
     if {[dict exists $clock_pins $name]} {
         set clock_slew [expr {max($clock_slew, $slew)}]
-    } elseif {![llength [get_property $pin clocks]] && $slew > $data_slew} {
+    } elseif {([dict exists $data_port_names $name] || ![llength [get_property $pin clocks]]) && $slew > $data_slew} {
         set data_slew $slew
         set worst_data $name
     }

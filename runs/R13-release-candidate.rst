@@ -104,3 +104,109 @@ worse of the two modes where both are judged).
 A first attempt of round 4 stopped when writing its database, because its
 script was edited while it ran: OpenROAD reads a script as it goes, so the
 later trials ran from copies of the flow's files.
+
+The run of record
+=================
+
+The run of record is ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of commit ``4cc73e2`` (the flow of ``c85eb85``; the commit after it
+changes the run record only), from an empty build folder, at the pinned
+8 threads and 12 for detailed routing and the ECO stages. It ran from
+04:11 to about 07:05 UTC on a 15-core machine of the kind named in the
+README, beside the second build below, and every stage ran in that one
+pass. Up to the first ECO stage every figure repeats R12's to the last
+digit: placement -59.7 / -4,452.9 ps, tree stage setup -3.6 ps and fast
+hold -1.8 ps with 1,239 clock buffers and 9,094.9 um2, global routing
+-16.1 / +1.8 ps, detailed routing in 31 passes down to the same 3 markers,
+and the first ECO stage with 321 cells changed and 779 nets rerouted
+(-90.3 ps setup and -15.8 ps hold at SS before its repairs).
+
+The later rounds were judged as the following table shows (``func``, the
+worse of the two modes where both are judged; ``eco2_N_judge.txt``).
+
+==============================  ===============  ===============  ===============  ======
+item                            round 1          round 2          round 3          target
+==============================  ===============  ===============  ===============  ======
+setup, SS (ps)                  -34.8            +12.8            +11.2            +10
+hold, SS / TT / FF (ps)         -12.4 / -24.1    +14.6 / +11.8    +14.6 / +11.8    +3
+                                / -33.7          / +4.5           / +6.0
+data slew, SS / TT / FF (ps)    549.4 / 482.5    305.5 / 299.3    303.0 / 296.8    300
+                                / 452.9          / 296.1          / 293.7
+clock slew, TT (ps)             93.4             55.7             53.4             55
+port skew, SS / TT / FF (ps)    54.3 / 36.4      53.6 / 35.8      53.6 / 35.8      55
+                                / 28.4           / 28.4           / 28.4
+router markers                  312              3                3                0
+cells changed / nets rerouted   775 / 1,571      217 / 593        14 / 2
+==============================  ===============  ===============  ===============  ======
+
+Round 1 met DRT-1231 at ``u_write_buffer.hold_data3[85]/D`` as R12's
+first round did, and its retry routed the whole block again (38,319
+markers at its first pass, 312 at its last). It took out one pad
+(``clock_balance_34721225`` above ``u_fabric_port.snoop_line[0]``,
+21.2 ps) and sized the clock drivers of 30 late port registers. Round 2
+routed the markers' nets from scratch, and round 3 left three misses: the
+slew at ``output1044/A`` (303.0 ps at SS) and the 3 router markers, which
+were the markers of detailed routing again. The third round's database
+became the final database: setup +11.2 ps, hold +7.3 and +6.0 ps at SS
+and FF (``final_summary.txt``), 184,931 instances, 9,188.9 um2 of cells,
+3 router markers.
+
+The sign-off run read **SIGNOFF FAIL** with 25 checks passed, ``routing``
+and ``electrical`` failed and ``drc`` open on its ``tool:`` row:
+
+* ``routing``: the 3 M2 spacing markers between
+  ``u_write_buffer.u_wbuf_ram0`` and the nets
+  ``u_write_buffer.ram_rdata0[241]`` and
+  ``u_write_buffer.u_wbuf_ram0.wdata[58]``, at x = 22.24 um on the SRAM's
+  west edge (y = 22.37, 32.59 and 32.67 um);
+* ``electrical``: one pin over the slew limit of 320 ps in every corner
+  and mode, the output port ``fb_wdat_data[21]`` at 384.7, 378.2 and
+  374.6 ps at SS, TT and FF;
+* ``drc``: the 8 markers of M4.S.2 inside the ``fakeram_256x64``
+  abstract, as in R9 to R11, on its ``tool:`` row.
+
+Setup and hold (``slack``, 42 of 42 items: setup +11.2 ps, hold +6.0 ps),
+``clocks`` (16 of 16), ``lvs``, ``power``, ``ir``, ``gatesim``,
+``mutants`` and the rest passed. Every own step of ``make signoff``
+passed in its own folder: the floorplan check (53 passed), macro spacing,
+reset X-check, scan shift, SLVT share, feed points, and the power ratios
+(idle 8.0% and quarter load 36.7% of 18.72 mW). The run took 20 minutes
+for the sign-off command once the GDS was written.
+
+Why the rounds passed what sign-off failed
+==========================================
+
+Both misses were read on the final database at SS with the sign-off
+derates.
+
+* ``fb_wdat_data[21]`` is driven by ``output931``, which placement put at
+  (134.1, 21.3) um beside the register that feeds it, 122 um from its pin
+  at (142.3, 143.5) um. The port's net carries 40.5 fF of wire, and its
+  resistance, not the driver, sets the slew: the rounds sized the buffer
+  to BUFx16f and the port still read 381 ps. The judge of the rounds read
+  the slew of cell pins alone and no port, so it saw the worst data slew
+  at 303.0 ps and never this port. The slew repair did list the port, but
+  a net of one sink was never split. ``fb_wdat_data[4]`` reads 309.8 ps
+  the same way, and ``output1044/A`` (303.0 ps) is the input of an output
+  buffer 120 um from its BUFx16f driver.
+* The markers are vias of the two nets on the M3 track 27 nm from the
+  SRAM's west edge: the M2 pad of each VIA23 ends 13 nm from the macro's
+  M2 obstruction. Routing the nets again from scratch, in rounds 2 and 3,
+  put the vias back on the same track. R12's second round ended clean
+  only because its first round had routed the whole block again.
+
+Changes after the run of record
+===============================
+
+* The judge counts every port but the clock ports as data. Run on the
+  third round's database it reads 381.2 ps at ``fb_wdat_data[21]`` and a
+  MISS, where it read 303.0 ps and judged the item by ``output1044/A``.
+* A driver that no size brings under the bar and drives one sink, a pin
+  or a port, gets a buffer midway to the sink on its own side, so that a
+  port keeps its net.
+* A router marker between a macro and a net gets a routing obstruction
+  on its layer, 50 nm wide along the macro's edge and 0.6 um beyond the
+  marker at each end, and the net is routed again; the obstruction stays.
+* The count of input buffers moved, in each round's summary, was
+  overwritten by the count of cells moved by a retry after DRT-1231
+  (round 1 reads 1); the retry now counts in a name of its own.
