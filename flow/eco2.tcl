@@ -65,12 +65,14 @@ puts "eco2: [dict size $marker_nets] nets with router markers routed again"
 # and all three later rounds left the same three M2 spacing markers at the
 # west edge of u_write_buffer.u_wbuf_ram0: VIA23 on the M3 track 27 nm from
 # the edge, whose M2 pad stood 13 nm from the macro's M2 obstruction, and
-# routing the two nets again from scratch put the vias back. Each such
-# marker gets a routing obstruction on its layer, 50 nm wide along the
-# macro's edge and 0.6 um longer than the marker at each end, so that the
-# router keeps its vias off that track there. The obstructions stay in the
-# database, so that no later round puts the vias back.
+# routing the two nets again from scratch put the vias back. A trial round
+# with obstructions 0.6 um beyond each marker moved the vias along the same
+# track to just beyond them. Each such marker therefore gets a routing
+# obstruction on its layer, 50 nm wide, along the whole edge of the macro,
+# and the obstructions stay in the database, so that no later round puts
+# the vias back.
 set macro_strips 0
+set strips [dict create]
 set units [$block getDbUnitsPerMicron]
 foreach {-> record} [regexp -all -inline {violation type: [^\n]*\n([^\n]*\n[^\n]*)} $text] {
     if {![regexp {inst:(\S+)} $record -> name]
@@ -81,16 +83,17 @@ foreach {-> record} [regexp -all -inline {violation type: [^\n]*\n([^\n]*\n[^\n]
     lassign [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $units)} }] x0 y0 x1 y1
     set box [$macro getBBox]
     set width [expr {round(0.05 * $units)}]
-    set reach [expr {round(0.6 * $units)}]
     if {$x1 <= [$box xMin]} {
-        set strip [list [expr {[$box xMin] - $width}] [expr {$y0 - $reach}] [$box xMin] [expr {$y1 + $reach}]]
+        set strip [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
     } elseif {$x0 >= [$box xMax]} {
-        set strip [list [$box xMax] [expr {$y0 - $reach}] [expr {[$box xMax] + $width}] [expr {$y1 + $reach}]]
+        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
     } elseif {$y1 <= [$box yMin]} {
-        set strip [list [expr {$x0 - $reach}] [expr {[$box yMin] - $width}] [expr {$x1 + $reach}] [$box yMin]]
+        set strip [list [$box xMin] [expr {[$box yMin] - $width}] [$box xMax] [$box yMin]]
     } elseif {$y0 >= [$box yMax]} {
-        set strip [list [expr {$x0 - $reach}] [$box yMax] [expr {$x1 + $reach}] [expr {[$box yMax] + $width}]]
+        set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $width}]]
     } else continue
+    if {[dict exists $strips "$layer $strip"]} continue
+    dict set strips "$layer $strip" 1
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
     incr macro_strips
     puts [format "eco2: obstruction on %s beside %s at %.3f %.3f %.3f %.3f" $layer [$macro getName] \
