@@ -488,13 +488,15 @@ sign-off mutant flow are listed in the following table.
 The clocking plan of release 1.1 (sections 7.1, 7.2 and 9.5) was reviewed
 before its runs by reading it against the specification and the interface
 alone. Each finding, what was done about it and the run that covers it are
-listed in the following table. Run R12 is the implementation run of that
-name in the run records. R12's final database misses setup by 1.4 ps and
-no sign-off run was made on it, so every row whose cover is a figure of
-the sign-off run is still unchecked. Of the others, the power ratios of row
-C4 passed on that database (idle 8.1%, quarter load 36.7%), and the latency
-of rows C1 and C2 was measured there (``clk`` at 473 to 608 ps at SS,
-spread 135 ps against the 95 ps set at the tree stage).
+listed in the following table. Runs R12 and R13 are the implementation runs
+of those names in the run records. R12's final database missed setup by
+1.4 ps and no sign-off run was made on it. R13's run of record made the
+whole sign-off run on its final database: it read SIGNOFF FAIL on
+``routing`` (three M2 spacing markers at an SRAM edge) and ``electrical``
+(one output port at 384.7 ps of slew), while ``slack`` (42 of 42 items,
+setup +11.2 ps, hold +6.0 ps), ``clocks`` (16 of 16), ``power``,
+``gatesim`` and the own steps passed. The rows below cite those checks of
+that run where they are the cover.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +515,10 @@ spread 135 ps against the 95 ps set at the tree stage).
        and upsized gates made earlier. Port registers off the mean get a
        clock-pin buffer in the later ECO rounds, which are judged on port
        skew at every corner.
-     - R12: latency at the tree stage and from ``make clock-latency`` on
-       the final database, and the sign-off ``clocks`` check.
+     - R12 and R13: latency at the tree stage and from ``make
+       clock-latency`` on the final database (R13: ``clk`` at 474 to
+       606 ps at SS, mean 537 ps), and the sign-off ``clocks`` check, which
+       passed in R13 (port skew within 62.5 ps at every corner).
    * - C2
      - Arrivals measured on placement parasitics may not hold once the
        tree is routed, and the spread at FF may differ from that at SS.
@@ -522,7 +526,8 @@ spread 135 ps against the 95 ps set at the tree stage).
      - None in the tree stage. The spread is measured again on the routed
        and extracted database at SS, TT and FF, and no second padding is
        made after routing.
-     - R12: ``make clock-latency`` at three corners.
+     - R12 and R13: ``make clock-latency`` at three corners (R13, SS, TT
+       and FF: spread 132, 100 and 84 ps).
    * - C3
      - The reference of the port delays (mean register arrival, minimum
        delays of 0) was deleted with the old tree text.
@@ -536,15 +541,16 @@ spread 135 ps against the 95 ps set at the tree stage).
      - risk
      - The ratios are measured on the routed, extracted database, and the
        clock network's power is reported by part (``make clock-power``).
-     - R12: the power-ratio step of ``make signoff`` and
-       ``make clock-power``.
+     - R12 and R13: the power-ratio step of ``make signoff`` (R13: idle
+       8.0%, quarter load 36.7%, passed) and ``make clock-power``.
    * - C5
      - Neighbouring gated and ungated registers now split at the root, so
        hold and setup between them carry the spread and its OCV.
      - risk
      - Sign-off times every path in both modes at SS, TT and FF, and
        ``make hold-trace`` gives the hold cells by class.
-     - R12: sign-off ``slack`` and ``make hold-trace``.
+     - R13: sign-off ``slack`` (passed) and ``make hold-trace`` (2,048
+       hold cells).
    * - C6
      - The SRAM lead of 100 ps counts from the median register, which the
        padding moves, and it is not said whether SRAMs count in the spread.
@@ -552,14 +558,14 @@ spread 135 ps against the 95 ps set at the tree stage).
      - SRAM clock pins are outside the padding and the spread, which count
        register clock pins only (section 9.5). Their lead is set after the
        padding from the median then measured.
-     - R12: sign-off ``slack`` at FF on the SRAM output paths.
+     - R13: sign-off ``slack`` at FF, which passed.
    * - C7
      - Step 1 said every moved gate's enable comes from a register, which
        holds for region gates only.
      - fault
      - Corrected in section 9.5. Sign-off's clock-gating checks time every
        enable against its gate's own edge.
-     - R12: sign-off ``slack`` (gating checks).
+     - R13: sign-off ``slack`` (gating checks), which passed.
    * - C8
      - Global placement still holds the region gates at the clock pin and
        draws their enable logic there, and a centre may fall in a channel.
@@ -572,7 +578,8 @@ spread 135 ps against the 95 ps set at the tree stage).
      - note
      - Every clock buffer and gate is of the L flavour. The netlist
        simulations take the L models of every ICG size.
-     - R12: scan shift and reset X-check on the final netlist.
+     - R13: scan shift and reset X-check on the final netlist, which
+       passed.
    * - C10
      - Population, reference and passes of the padding were not defined.
      - note

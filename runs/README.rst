@@ -67,6 +67,16 @@ R12    table gate, 94aceb2     ECO, routed,    -111.5    not read  not read 0 (G
                                extracted
 R12    table gate, 94aceb2     third later     -1.4      -2.6      6.0      0 (GRT)     0        9,165 um2
                                round, final
+R13    table gate, 94aceb2     as R12 to the   -90.3     not read  -15.8    0 (GRT)     3        not read
+       (run of record)         first ECO
+                               stage
+R13    table gate, 94aceb2     first later     -34.8     not read  -33.7    0 (GRT)     312      not read
+       (run of record)         round, routed,
+                               extracted
+R13    table gate, 94aceb2     second later    12.8      not read  4.5      0 (GRT)     3        not read
+       (run of record)         round
+R13    table gate, 94aceb2     third later     11.2      0         6.0      0 (GRT)     3        9,189 um2
+       (run of record)         round, final
 =====  ======================  ==============  ========  ========  =======  ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -81,5 +91,10 @@ R12 built a new clock tree on R11's placed database and ran the judged
 later ECO rounds; its ECO row is the first later round's input as that
 round read it (setup before its repairs, hold at SS), and its last row is
 the final database after three rounds, which missed the rounds' targets
-and was not signed off. The records of the runs are in the files beside
-this one.
+and was not signed off. R13 is the run of record of release 1.1's
+candidate, from an empty build folder: its first row is the first ECO
+stage's input as that stage read it (setup and hold at SS before its
+repairs, markers after detailed routing), and its later rows are the
+rounds' own judges (hold the worst of SS and FF). Its whole sign-off run
+read SIGNOFF FAIL on routing and electrical. The records of the runs are in
+the files beside this one.

@@ -314,7 +314,14 @@ port and the buffer. The driver of every pin over 290 ps at SS is sized to
 the first cell that brings its loads under 265 ps, or else the first within
 3% of the best, since the largest cells buy little on a long wire; a
 driver that no size brings under 290 ps hands the farther half of its loads
-to a new buffer at their centre. The pass repeats for drivers whose loads
+to a new buffer at their centre, or, where it drives one pin or port, gets
+a buffer midway to it on its own side, so that a port keeps its net. The
+nets of router markers left by the round before are routed again from
+scratch, and a marker between a macro and a net puts a 50 nm routing
+obstruction on the marker's layer along that edge of the macro, which
+stays in the database: in run R13 the router put its vias on the last M3
+track beside the write-buffer SRAM again each time, whose M2 pads stood
+13 nm from the macro. The pass repeats for drivers whose loads
 grew. Data drivers may take BUFx24 and, where
 no stronger cell of their flavour helps, a faster flavour (R, L, SL);
 clock leaves may not. The candidates are tried in the order of their names
@@ -339,7 +346,8 @@ Each round is then extracted (`eco_extract.tcl`) and judged by
 `eco_judge.tcl` in one session for each corner (SS, TT, FF) and mode (`func`,
 `shift`), with the sign-off derates, against the targets of release 1.1,
 each inside its sign-off limit: setup at least +10 ps at SS, hold at least
-+3 ps at every corner, data slew at most 300 ps (limit 320), clock slew at
++3 ps at every corner, data slew at most 300 ps (limit 320) on every pin
+and every port but the clock ports, clock slew at
 most 55 ps at TT (limit 60) and port registers within 55 ps of the mean
 (limit 62.5). A round repairs to twice the slack targets (setup margin
 20 ps, hold margin 6 ps). The rounds stop at the first result with no miss,
@@ -347,7 +355,11 @@ or after `FLOW_ECO_ROUNDS` (3), and the last round's database becomes
 `eco2.odb` either way; `eco2_summary.txt` gives the rounds run and the
 misses left, and `eco2_N_judge.txt` each round's figures. On run R11's final
 database the judge read hold +8.6 ps, data slew 305.2 ps and clock slew
-57.0 ps at TT, the figures of sign-off, and missed the last two.
+57.0 ps at TT, the figures of sign-off, and missed the last two. Until
+commit `d596673` the judge read cell pins and no port: R13's rounds passed
+their data slew at 303.0 ps while sign-off found the port
+`fb_wdat_data[21]` at 384.7 ps, and the judge of that commit reads 381.2
+ps there, a miss, on the same database.
 
 `finish.tcl` writes
 `final.odb`, `final.def`, `final.v` and `final_power.v` first, then
