@@ -173,6 +173,53 @@ reset X-check, scan shift, SLVT share, feed points, and the power ratios
 (idle 8.0% and quarter load 36.7% of 18.72 mW). The run took 20 minutes
 for the sign-off command once the GDS was written.
 
+Figures of the run of record's final database
+=============================================
+
+Although the sign-off run failed, its other checks and the measurements
+below were read on the run of record's final database, and they are the
+latest figures of the new tree after routing.
+
+``slack`` in ``func`` and ``shift``: setup +11.2 ps at SS
+(``u_fabric_port.crsp_id[3]`` to ``u_tracker.g_entry[33].u_entry.count[5]``,
+the path of R12's last miss), +172.7 and +256.5 ps at TT and FF; hold
++14.6, +11.8 and +6.0 ps at SS, TT and FF in both modes. ``clocks``: clock
+slew 53.4 ps at TT with no pin over 60; port-register skew of ``clk``
+53.6, 35.8 and 28.4 ps at SS, TT and FF against 62.5, with no register
+over. ``ir``: 1.71% (VDD, 12 mV) and 2.06% (VSS, 14.4 mV) against 2.4%.
+``power``: 39.81 mW on the workload at TT, of which 21.0 mW is the SRAMs'.
+
+The gate-enable path of item 8, read again at SS with the sign-off derates
+in its own session: ``u_intake.request_seen`` to
+``u_predictor.u_bank_gate1.u_icg/ENA`` meets setup by +46.6 ps (R11:
++0.78 ps), and at FF ``sl_req_valid`` to ``u_intake.request_seen/D`` meets
+hold by +27.4 ps (the rebuild of release 1.0: -3.37 ps).
+
+``make clock-latency`` (one session a corner, extracted, ``func``; each
+register's arrival midway between its early and late clock paths), with
+R11 and R12 beside it; each cell holds the earliest, mean and latest
+register arrival in ps.
+
+=====  ======  ===============  ===============  ===============
+clock  corner  R11              R12              R13
+=====  ======  ===============  ===============  ===============
+clk    SS      537 / 631 / 748  473 / 538 / 608  474 / 537 / 606
+clk    TT      398 / 463 / 549  348 / 396 / 451  349 / 396 / 449
+clk    FF      321 / 370 / 438  277 / 316 / 362  276 / 316 / 361
+pclk   SS      159 / 175 / 212  95 / 134 / 171   96 / 134 / 171
+pclk   TT      119 / 129 / 156  71 / 100 / 127   71 / 100 / 127
+pclk   FF      96 / 104 / 125   57 / 80 / 103    57 / 80 / 103
+=====  ======  ===============  ===============  ===============
+
+At SS the spread of ``clk`` is 132 ps against the target of 120 ps and its
+mean 537 ps against 480 ps: both targets of the tree are missed, by the
+same margins as R12, since the later rounds took out one pad only.
+
+``make hold-trace`` (530 s) counts 2,048 hold cells in 1,893 chains: port
+input to register 1,011, scan path 667, register to register 293, SRAM pin
+77 (R12: 1,034, 664, 209 and 74, in all 1,981; R11: 2,626). The ceiling of
+1,000 is missed, and port inputs are still the largest class.
+
 Why the rounds passed what sign-off failed
 ==========================================
 
@@ -210,3 +257,52 @@ Changes after the run of record
 * The count of input buffers moved, in each round's summary, was
   overwritten by the count of cells moved by a retry after DRT-1231
   (round 1 reads 1); the retry now counts in a name of its own.
+
+Trial rounds with the changes
+=============================
+
+Each trial ran ``flow/eco2.tcl`` as a fourth round on the run of record's
+third-round database (from copies of the flow's files, in build folders of
+their own), with its extraction and the changed judge.
+
+* Obstructions 0.6 um beyond each marker (``d596673``): the three slew
+  nets were split (``fb_wdat_data[21]``, ``fb_wdat_data[4]`` and the input
+  of ``output1044``), and the judge read data slew 293.0, 288.1 and
+  288.6 ps at SS, TT and FF, ports included. The router moved the three
+  vias along the same M3 track to just beyond the obstructions, so 3
+  markers were left.
+* Obstruction along the macro's whole west edge (``3caa36b``): the router
+  ended with no marker (239, 15, 13, 0), and the judge passed every item
+  but setup, which read 10.0 ps against the target of +10 ps (a miss by
+  rounding): hold +14.6, +11.8 and +6.0 ps, data slew 293.0 ps at SS,
+  clock slew 53.4 ps at TT, port skew 53.6 ps at SS, 0 markers. No
+  sign-off run was made on that database, so this is a trial figure only.
+
+The flow of ``3caa36b`` was started again from the second build's first
+ECO stage (whose database equals the run of record's), at 6 and 10
+threads, as a preview and not as a run of record. It was still in its first
+round when the session's time ran out, and was stopped: it has no result.
+
+State at this record's last change
+==================================
+
+Release 1.1 has no build that signs off. The run of record (flow of
+``c85eb85``) read SIGNOFF FAIL on ``routing`` and ``electrical``; the
+changes of ``d596673`` and ``3caa36b`` took both misses out in a trial
+round on its database, but a run of record of that flow, from an empty
+build folder, and its second build are still to be made. The second
+build of ``c85eb85`` at 6 and 10 threads repeated the run of record to the
+last digit through the first later round's judge (every summary of
+placement, the tree, global routing, the 31 detailed-routing passes, the
+first ECO stage and round 1), and was stopped in round 2 to free the
+machine for the trials, so the two builds are compared up to there only.
+
+``make clock-power`` on the run of record's final database (TT): the
+clock network takes 1.344 mW of 2.540 mW at idle (tree 0.472, gates 0.012,
+flop clock pins 0.407, clock nets 0.452) and 19.365 mW of 30.096 mW at full
+load, of which 10.274 mW is the SRAMs' access energy that their Liberty
+charges to the clock pin (R11: 1.62 of 2.81 mW and 19.74 of 30.35 mW).
+``make power``: 10.71, 16.06 and 27.92 mW at idle, quarter and full load,
+with 9.2 mW of SRAM as an estimate from fixed figures (R11: 10.98, 16.26
+and 28.18). ``make ir-margin``: IR-MARGIN PASS. The views were not built
+from this database.
