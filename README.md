@@ -22,7 +22,7 @@ in the following table.
 | release | commit | RTL commit | `make signoff` | `signoff run --release` | run record |
 |---|---|---|---|---|---|
 | 1.0 | `b4a2aac` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (R11, rebuilt from an empty build folder); SIGNOFF FAIL, 25 passed, on a rebuild from an empty build folder on a second machine of the same kind (see below) | SIGNOFF FAIL, 28 passed, `drc` failed | R11 |
-| 1.1 | in progress | `94aceb2` | not yet run | not yet run | R12 |
+| 1.1 | not recorded | `94aceb2` | candidate of `c85eb85` (run of record R13, clean clone of `4cc73e2`, empty build folder): SIGNOFF FAIL, 25 passed, `routing` and `electrical` failed, `drc` open on its `tool:` row | not run | R12, R13 |
 
 Release 1.0 is **not signed off**. Run R11 (runs/ record R11) built every
 result again from the sources, in a clean checkout at the pinned thread
@@ -51,10 +51,37 @@ far as that run saw, and release 1.0's sign-off rested on under 1 ps of
 setup margin. Release 1.1 works to margins inside every limit and judges
 each ECO round on its own routed result (runs/ record R12).
 
-Release 1.1 is being built and is not yet recorded. Its work so far, with
-the run record R12, is listed below; each line says what is done and what is
-still open. R12's figures come from the flow of commit `590ee9c` (RTL of
-`94aceb2`); the commits after it change comments and documents only.
+Release 1.1 is not yet recorded: no build of it has signed off. Its run of
+record, R13, was `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit `4cc73e2` (the flow of `c85eb85`, RTL of `94aceb2`) from an empty
+build folder at the pinned thread counts, every stage in that one pass. It
+read SIGNOFF FAIL with 25 checks passed: `routing` (3 M2 spacing markers
+at the west edge of the write-buffer SRAM `u_wbuf_ram0`), `electrical`
+(the output port `fb_wdat_data[21]` at 384.7 ps of slew at SS against
+320) and `drc` open on its `tool:` row. `slack` passed with setup +11.2 ps
+at SS and hold +14.6, +11.8 and +6.0 ps at SS, TT and FF in both modes,
+`clocks` with clock slew 53.4 ps at TT and port skew 53.6 ps at SS, and
+every own step passed. The later rounds' judge had read cell pins but no
+port, and the router put the same vias back beside the SRAM in every
+round. Commits `d596673` and `3caa36b` make the judge read ports, split a
+one-sink slew net midway and put a routing obstruction along a macro's
+edge at a marker; a trial round with them on R13's database ended with no
+router marker and every judged item met but setup at 10.0 ps against
++10 ps. No run of record of that flow has been made yet. A second build of
+`c85eb85` at 6 and 10 threads repeated R13 to the last digit as far as it
+ran (through the first later round's judge) and was stopped there, so no
+claim is made beyond that point. Figures below are R13's (runs/ record R13)
+unless R12 is named; each line says what is done and what is still open.
+
+- R13 on its final database: `make clock-latency` gives `clk` at 474 to
+  606 ps at SS, mean 537 (targets: spread 120 ps, mean 480 ps, both
+  missed; R11: 537 to 748, mean 631); `make hold-trace` 2,048 hold cells
+  (port inputs 1,011, scan 667, register 293, SRAM 77; ceiling 1,000
+  missed); the clock network 1.344 of 2.540 mW at idle and 19.365 of
+  30.096 mW at full load, 10.274 mW of it the SRAMs' clock-pin energy
+  (R11: 1.62 of 2.81 and 19.74 of 30.35); power ratios 8.0% and 36.7%;
+  IR drop 1.71% (VDD) and 2.06% (VSS); the gate-enable path of
+  `u_predictor.u_bank_gate1` meets setup by +46.6 ps (R11: +0.78 ps).
 
 - Clock tree (specification, section 9.5): every clock gate stands at the
   centre of its loads and is an LVT ICG (x4 over 100 registers, else x2),
@@ -258,7 +285,8 @@ Also open, outside the sign-off command:
 - The power-ratio step of R11's recorded `make signoff` failed on a clash
   with a stopped earlier run in the same build folder and was run again
   alone (runs/ record R11). Each own step now runs in a folder of its own,
-  emptied at its start; no `make signoff` has run with that change yet.
+  emptied at its start, and in R13's `make signoff` every own step passed
+  in its one pass.
 - One mutant survives: an entry's term of a group clock enable held at 1,
   which keeps one group's clock running and changes no output
   (specification, section 11.5).
