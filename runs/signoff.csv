@@ -15,16 +15,16 @@ bajada_cm,bench_workload_end_ns,23411.9
 bajada_cm,bench_workload_requests_per_kcycle,523.6
 bajada_cm,bench_workload_snoops_per_kcycle,250.1
 bajada_cm,bench_workload_start_ns,13624.4
-bajada_cm,cell_area_um2,9203.45
+bajada_cm,cell_area_um2,9194.92
 bajada_cm,core_area_um2,30755.6
 bajada_cm,die_area_um2,32332.6
 bajada_cm,excepted_endpoints,9660
 bajada_cm,exceptions,10
-bajada_cm,hold_slack_ns,0.004885
+bajada_cm,hold_slack_ns,0.003221
 bajada_cm,max_delays_ns,1.25
 bajada_cm,period_ns,1.25
-bajada_cm,power_mw,40.0612
-bajada_cm,setup_slack_ns,0.000779
+bajada_cm,power_mw,39.8113
+bajada_cm,setup_slack_ns,0.022089
 bajada_cm,synth_cells,55834
 bajada_cm,timed_endpoints,41964
-bajada_cm,wire_length_um,1.05182e+06
+bajada_cm,wire_length_um,1.05354e+06
