@@ -22,7 +22,7 @@ in the following table.
 | release | commit | RTL commit | `make signoff` | `signoff run --release` | run record |
 |---|---|---|---|---|---|
 | 1.0 | `b4a2aac` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (R11, rebuilt from an empty build folder); SIGNOFF FAIL, 25 passed, on a rebuild from an empty build folder on a second machine of the same kind (see below) | SIGNOFF FAIL, 28 passed, `drc` failed | R11 |
-| 1.1 | not recorded | `94aceb2` | candidate of `c85eb85` (run of record R13, clean clone of `4cc73e2`, empty build folder): SIGNOFF FAIL, 25 passed, `routing` and `electrical` failed, `drc` open on its `tool:` row | not run | R12, R13 |
+| 1.1 | `56d3101` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (run of record R14, clean clone, empty build folder, 8/12 threads); SIGNOFF OPEN, 28 passed, `drc` open, on a second build at 6/10 threads (R14) | SIGNOFF FAIL, 28 passed, `drc` failed (its `tool:` row) | R14 (R12, R13 before it) |
 
 Release 1.0 is **not signed off**. Run R11 (runs/ record R11) built every
 result again from the sources, in a clean checkout at the pinned thread
@@ -51,27 +51,24 @@ far as that run saw, and release 1.0's sign-off rested on under 1 ps of
 setup margin. Release 1.1 works to margins inside every limit and judges
 each ECO round on its own routed result (runs/ record R12).
 
-Release 1.1 is not yet recorded: no build of it has signed off. Its run of
-record, R13, was `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit `4cc73e2` (the flow of `c85eb85`, RTL of `94aceb2`) from an empty
-build folder at the pinned thread counts, every stage in that one pass. It
-read SIGNOFF FAIL with 25 checks passed: `routing` (3 M2 spacing markers
-at the west edge of the write-buffer SRAM `u_wbuf_ram0`), `electrical`
-(the output port `fb_wdat_data[21]` at 384.7 ps of slew at SS against
-320) and `drc` open on its `tool:` row. `slack` passed with setup +11.2 ps
-at SS and hold +14.6, +11.8 and +6.0 ps at SS, TT and FF in both modes,
-`clocks` with clock slew 53.4 ps at TT and port skew 53.6 ps at SS, and
-every own step passed. The later rounds' judge had read cell pins but no
-port, and the router put the same vias back beside the SRAM in every
-round. Commits `d596673` and `3caa36b` make the judge read ports, split a
-one-sink slew net midway and put a routing obstruction along a macro's
-edge at a marker; a trial round with them on R13's database ended with no
-router marker and every judged item met but setup at 10.0 ps against
-+10 ps. No run of record of that flow has been made yet. A second build of
-`c85eb85` at 6 and 10 threads repeated R13 to the last digit as far as it
-ran (through the first later round's judge) and was stopped there, so no
-claim is made beyond that point. Figures below are R13's (runs/ record R13)
-unless R12 is named; each line says what is done and what is still open.
+Release 1.1 is commit `56d3101` (the flow of `3caa36b`, RTL of `94aceb2`).
+Its run of record, R14, was `make signoff SIGNOFF_ARGS=--record` in a clean
+clone from an empty build folder at the pinned thread counts, every stage in
+that one pass: SIGNOFF OPEN with 27 checks passed and `drc` alone open on its
+`tool:` row. A second build of the same commit, from an empty build folder
+at 6 threads and 10 for detailed routing and the ECO stages, read SIGNOFF
+OPEN with 28 passed and `drc` open; its final summary equals the run of
+record's to the last digit. That is all that was seen: no claim is made for
+other machines or thread counts. `signoff run --release` on the run of
+record's results reads SIGNOFF FAIL, 28 passed, `drc` failed, since a
+release counts the `tool:` row. Sign-off figures (R14): setup +22.1 ps at
+SS, hold +3.2 ps, 39.81 mW; the three later ECO rounds ended with no miss
+against their targets (runs/ record R14). R14 measured on its final
+database: `clk` at 475 to 609 ps at SS, mean 538 (spread 133 ps against
+120 and mean against 480, both missed); 2,098 hold cells (port inputs
+1,019, scan 670, register 332, SRAM 76; ceiling 1,000 missed); IR-MARGIN
+PASS; views rebuilt, CHECK-VIEWS PASS. The lines below are from R13 and
+R12 where they say so.
 
 - R13 on its final database: `make clock-latency` gives `clk` at 474 to
   606 ps at SS, mean 537 (targets: spread 120 ps, mean 480 ps, both
