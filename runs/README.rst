@@ -77,6 +77,12 @@ R13    table gate, 94aceb2     second later    12.8      not read  4.5      0 (G
        (run of record)         round
 R13    table gate, 94aceb2     third later     11.2      0         6.0      0 (GRT)     3        9,189 um2
        (run of record)         round, final
+R14    table gate, 94aceb2     first later     -10.4     not read  -36.5    0 (GRT)     345      not read
+       (release 1.1, record)   round
+R14    table gate, 94aceb2     second later    1.1       not read  not read 0 (GRT)     0        not read
+       (release 1.1, record)   round
+R14    table gate, 94aceb2     third later     22.1      0         3.2      0 (GRT)     0        9,195 um2
+       (release 1.1, record)   round, final
 =====  ======================  ==============  ========  ========  =======  ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -98,3 +104,8 @@ repairs, markers after detailed routing), and its later rows are the
 rounds' own judges (hold the worst of SS and FF). Its whole sign-off run
 read SIGNOFF FAIL on routing and electrical. The records of the runs are in
 the files beside this one.
+
+R14 is release 1.1's run of record of commit 56d3101 and its second build
+at 6 and 10 threads; both read SIGNOFF OPEN with drc alone open on its
+tool: row (runs/ record R14). Its second-round hold and slew are not in the
+table since the round's judge listed only its misses.
