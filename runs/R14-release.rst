@@ -87,6 +87,14 @@ ending at a port input 1,019, a scan input 670, a register D pin 332, an
 SRAM pin 76. The ceiling of 1,000 is missed; port inputs are the largest
 class.
 
+``make power`` (TT, three load windows): 10.70 mW idle, 16.06 mW at a
+quarter load, 27.93 mW at full load (SRAMs at the specification's 9.20 mW;
+their Liberty figures 1.03, 4.43 and 11.37 mW). ``make clock-power``
+(tree, gates, register clock pins, nets; total in mW of the clock network):
+idle 0.471, 0.012, 0.407, 0.451, total 1.342; full load 2.617, 0.082,
+13.828 (10.27 of it the SRAMs' access energy charged to their clock pins),
+2.833, total 19.360 (R11: 1.62 and 19.74).
+
 ``make ir-margin``: IR-MARGIN PASS. ``make views check-views``: CHECK-VIEWS
 PASS (each corner's timing view written in a session of its own).
 
@@ -109,9 +117,6 @@ cell area                          9,203.5 um2     9,194.9 um2
 Not run or still open
 =====================
 
-* ``make power`` and ``make clock-power`` on this database were started
-  after the sign-off; their figures are given in the README only if they
-  finished before this record landed.
 * Targets missed: clock spread and mean (item 4), hold-cell ceiling
   (item 5); the flow's parasitic estimate is not fitted to extraction
   (item 7). See the README.
