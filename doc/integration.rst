@@ -18,9 +18,9 @@ ports and protocol rules are defined in *Bajada-cm coherence master:
 specification* and *Bajada-cm coherence master: interface*, cited below as
 "specification" and "interface" with a section number.
 
-The layout handed off is release 1.0, the layout of run R11 (its trial C of
-the second ECO round), built by the flow of commit b4a2aac (tag ``v1.0``)
-from the RTL of commit 94aceb2. Its whole sign-off run ends with SIGNOFF
+The layout handed off is release 1.1, the final database of run R14,
+built by ``make signoff`` from an empty build folder at commit 56d3101 from
+the RTL of commit 94aceb2 (release 1.0 was run R11, commit b4a2aac). Its whole sign-off run ends with SIGNOFF
 OPEN, with ``drc`` open on a row of ``signoff/pending`` whose reason starts
 with ``tool:`` (markers inside the kit's ``fakeram_256x64`` abstract), and
 its release run, which allows nothing open, with SIGNOFF FAIL on ``drc``
@@ -171,17 +171,17 @@ Standard-cell power includes the clock tree, and glitches are not counted.
 Macro power is not measured. Each SRAM is given a fixed figure of 1.5 mW for a
 64x256 ``fakeram7_64x256`` and 0.8 mW for a 256x64 ``fakeram_256x64``
 (specification, section 8). The four of each give 9.2 mW in each window, and
-the macro share and the totals are therefore estimates. The power of run R11,
-the release database, at the three loads is given in the following table (run
-R10 gave the same figures within 0.01 mW).
+the macro share and the totals are therefore estimates. The power of run R14,
+the release 1.1 database, at the three loads is given in the following table
+(``make power``; release 1.0, run R11, gave 10.98, 16.26 and 28.18 mW).
 
 ============  =====================  ======================  ===================  =======================
 window        requests per           std-cell (mW)           macros (mW),         total (mW)
               1,000 cycles                                   estimate
 ============  =====================  ======================  ===================  =======================
-idle          0                      1.78                    9.2                  10.98
-quarter load  131.0                  7.06                    9.2                  16.26
-full load     523.6                  18.98                   9.2                  28.18
+idle          0                      1.50                    9.2                  10.70
+quarter load  131.0                  6.86                    9.2                  16.06
+full load     523.6                  18.73                   9.2                  27.93
 ============  =====================  ======================  ===================  =======================
 
 The request rates are those of the window definitions (specification, section
@@ -216,21 +216,21 @@ them.
 
 The arrival of each clock at the register clock pins of the block, counted from
 its clock port, is given in the following table for top-level balancing. The
-figures are from the final database of run R11 with its extracted parasitics in
+figures are from the final database of run R14 with its extracted parasitics in
 the ``func`` mode, given by ``make clock-latency`` in one session for each
 corner. Each register's arrival is taken midway between its early and late
-paths, as the constraints take it, and the SRAM clock pins are left out. Run
-R10 gave the same figures. The mean is the reference of the port budgets of section 6.3.
+paths, as the constraints take it, and the SRAM clock pins are left out.
+Release 1.0 (run R11) gave ``clk`` at 537, 631 and 748 ps at SS. The mean is the reference of the port budgets of section 6.3.
 
 ========  ======  ======================  =======================  ======================
 clock     corner  min (ps)                mean (ps)                max (ps)
 ========  ======  ======================  =======================  ======================
-``clk``   SS      537                     631                      748
-``clk``   TT      398                     463                      549
-``clk``   FF      321                     370                      438
-``pclk``  SS      159                     175                      212
-``pclk``  TT      119                     129                      156
-``pclk``  FF      96                      104                      125
+``clk``   SS      475                     538                      609
+``clk``   TT      350                     396                      451
+``clk``   FF      277                     316                      362
+``pclk``  SS      95                      134                      171
+``pclk``  TT      70                      99                       127
+``pclk``  FF      57                      80                       102
 ========  ======  ======================  =======================  ======================
 
 The Liberty models of section 10 carry ``min_clock_tree_path`` and
