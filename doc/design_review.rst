@@ -598,3 +598,164 @@ that run where they are the cover.
      - Section 7.3 corrected. The power figures of sections 7.4 and 7.5
        remain those of release 1.0.
      - Text only.
+
+6 Scope floor of revision 1.2
+=============================
+
+The ``SCOPE_FLOOR`` change of revision 1.2 was reviewed before its RTL by
+reading the change's text against the specification and the interface
+alone, working concrete cases through it: a floor write racing a request in
+cycle 3, a floor raised while entries wait on RETRY backoff or on an older
+request, a core reset in mid-traffic, and the timing of the new register
+into the cycle-3 scope logic. Each finding, what was done about it and what
+covers it are listed in the following table. The floor run is the
+``floor`` case file of the revision's bench, played in the run
+``+test=latency,floor`` because the bench holds at most twelve runs. Run
+R15 is the revision's implementation run in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - A request races a floor write. The core loads the floor at least one
+       ``pclk`` period before ``apb_pready``, so a request taken in the
+       first cycle after ``apb_pready`` reaches cycle 3 with the new floor,
+       but interface section 9 gave no row for the race.
+     - medium
+     - The floor is a ``clk`` register loaded at the single core-side
+       access edge and read only in cycle 3. Interface section 9 has the
+       row: either value during the crossing, the new value after
+       ``apb_pready``.
+     - Floor run: a request every cycle across writes from 0 to 2 and from
+       2 to 0. Requests whose scope is chosen after ``apb_pready`` take the
+       new floor, earlier ones the old, those between either.
+   * - F2
+     - A request waits at the head of the intake for a free entry across
+       the write. A floor sampled in the port register or stage 1 would be
+       stale when the request finally takes an entry.
+     - medium
+     - The floor is read in cycle 3 and nowhere earlier (section 2.3).
+     - RTL structure only. The floor run keeps its race requests
+       uncontended, so no test holds a request in stage 1 across a write.
+   * - F3
+     - An entry written before the write waits for an older request of its
+       line and is first broadcast after ``apb_pready``. The change's text
+       ("every first broadcast") and the cycle-3 rule disagree for it.
+     - medium
+     - The floor is applied once, when the entry is written, and the entry
+       stores the raised scope (interface section 7 and a row of section 9).
+     - Floor run: a group-scope entry waiting behind an older one keeps
+       group scope across a write from 0 to 2.
+   * - F4
+     - An entry retried before the write is sent again at its old scope
+       after ``apb_pready``, so group-scope commands can still leave until
+       the old entries are released.
+     - note
+     - RETRY keeps the stored scope, as the change requires. Interface
+       section 9 says so.
+     - Floor run: a group-scope entry in backoff across a write from 0 to 2
+       is sent again at group scope, and a chip-scope entry retried at floor
+       1 at chip scope.
+   * - F5
+     - ``BACKOFF.BASE`` of 64 spans the group round trip only. The documents
+       give no chip or system round trip, so the livelock argument of
+       section 3.2 is not shown at floors 1 and 2.
+     - medium
+     - Section 3.2 says to set ``BACKOFF.BASE`` to at least the round trip
+       of the floor's scope. The round trips themselves are left to the
+       fabric's owner.
+     - Open: the bench fabric answers every scope in 64 cycles and cannot
+       show it.
+   * - F6
+     - A core reset in mid-traffic clears the floor, and a write during the
+       reset ends in an error, so group scope is possible after every core
+       reset until software writes the floor again.
+     - medium
+     - Interface section 6.1: software writes the floor first after a core
+       reset, within the 256 cycles of the predictor clear.
+     - Floor run: ``rst_n`` alone at floor 2 in mid-traffic, the floor reads
+       0 and requests from the first cycle after the reset go at chip scope.
+   * - F7
+     - ``presetn`` during a floor write, after the core has taken the
+       request, leaves the new floor in force for an access that never
+       completed.
+     - note
+     - Interface section 6.3: software reads the floor back after an APB
+       reset.
+     - Floor run: ``presetn`` alone at floor 2 in mid-traffic keeps the
+       floor. An APB reset at each ``pclk`` phase of a floor write is not
+       tested.
+   * - F8
+     - The floor adds logic to the cycle-3 scope select, whose slack the
+       documents do not give. A stage of its own would make the latency 6.
+     - medium
+     - The floor folds into the select, one gate deep, with no stage and no
+       timing exception. The path is an ordinary ``clk`` path.
+     - Floor run: request to broadcast 5 and snoop to response 2 cycles at
+       floors 0 to 3. The path's slack: ``slack`` of the revision's sign-off
+       run (R15).
+   * - F9
+     - "The register file's clock gate" is not defined. Release 1.1 puts the
+       core registers on the free ``clk``, since their synchronous reset
+       overrides the enable, and two more flops change the even scan split.
+     - note
+     - The floor's two flops are on the free ``clk`` like the other core
+       registers (section 7.1), and are stitched into the nearest ``clk``
+       chain by the ECO.
+     - Scan shift and power ratios of the revision (R15).
+   * - F10
+     - At floor 2 every command reaches the home group, so SCOPE_TOO_SMALL
+       must never come, but no fabric obligation says so and a faulty
+       fabric would loop without backoff.
+     - note
+     - None in the RTL. The bench fabric fails itself if it answers
+       SCOPE_TOO_SMALL to a system-scope command. A status bit is left to
+       the block's owner.
+     - Floor run: no SCOPE_TOO_SMALL at any floor-2 point; windows of the
+       raised scope seen as RETRY to a foreign snoop.
+   * - F11
+     - The predictor must stay trained while the floor is raised, so that
+       group scope returns when it is lowered.
+     - note
+     - Training does not depend on the floor (section 2.3).
+     - Floor run: lines first requested at floor 2 go at group scope to
+       their home once the floor is back at 0.
+   * - F12
+     - Throughput at floors 1 and 2 from 40 entries over each scope's
+       lifetime, with the 64-cycle round trip of section 4.1 at every
+       scope: about 512 and 487 per 1,000 cycles.
+     - note
+     - Section 5.4 gives the rates by floor. Floor 2 lies below 500, which
+       binds only at floor 0.
+     - Bench figures ``floor1_requests_per_kcycle`` and
+       ``floor2_requests_per_kcycle`` (509.2 and 485.1 on the patched RTL).
+   * - F13
+     - Value 3, read-back of the upper bits and the group field of a raised
+       command were not defined.
+     - note
+     - 3 reads back as 3 and acts as 2. Bits [31:2] read 0. A raised
+       command carries group 0, set in the fabric port.
+     - Floor run read-back. Two fabric-port assertions: scope 3 never sent,
+       group 0 off group scope.
+   * - F14
+     - Wording of the change: the section of the scope choice, "first
+       broadcast", and the name of the throughput figure.
+     - note
+     - Interface section 7 states the rule in the documents' own terms.
+     - Text only.
+   * - F15
+     - Section 11.1 left chip scope out of the message model, so floor 1
+       was not covered by it.
+     - medium
+     - The message model's scope choice was already free, so floors 2 and 3
+       only remove behaviour. A home master's invalidating command may now
+       also choose chip scope.
+     - ``make model`` on the patched copy: message-scopes 2,253,377 states
+       in 221 s, all three
+       configurations and ten fault runs as expected.

@@ -386,13 +386,20 @@ responses that the entry has had so far, counted to 7. The reset value of
 ``fb_snp_ready``, ``fb_cmd_valid``, ``sl_rsp_valid``, ``fb_prsp_valid`` and both
 data valids are 0, and no credit is granted. The core reset clears the
 tracker, the buffers' free lists, the credit counters, the training queue and
-every core register: windows, domain table, slice number, backoff and status.
+every core register: windows, domain table, slice number, backoff, status and
+(revision 1.2) the scope floor.
 After the reset the predictor clears its four banks, one word of each bank a
 cycle, in 256 cycles. Lookups during the clear miss, and training updates are
 dropped without being counted.
 
 An APB access while the core domain is in reset completes with
 ``apb_pslverr`` = 1 and has no effect.
+
+Revision 1.2: the core reset returns ``SCOPE_FLOOR`` to 0, and a floor write
+that completes shortly before ``rst_n`` falls is lost. Software that keeps
+group scope off writes the floor again after every core reset, before it
+writes the domain table and within the 256 cycles of the predictor clear, and
+repeats a write that ends with ``apb_pslverr``.
 
 6.2 Credits after reset
 -----------------------
@@ -407,9 +414,12 @@ so on ``sl_wdat_credit`` and ``fb_rdat_credit``.
 
 ``presetn`` resets the APB slave alone. It must be held low for at least two
 ``pclk`` periods. The core registers keep their values.
-An APB reset in the middle of an access causes no write in the core domain.
-An access that starts while the slave is leaving reset is held with
-``apb_pready`` = 0 until the slave is out of reset.
+An APB reset in the middle of an access causes no write in the core domain,
+provided the core has not yet taken the request. An access that starts while
+the slave is leaving reset is held with ``apb_pready`` = 0 until the slave is
+out of reset. Revision 1.2: an APB reset after the core has taken a write
+leaves the written value in force although the access never completes, so
+software reads ``SCOPE_FLOOR`` back after an APB reset.
 
 6.4 First cycle after a reset
 -----------------------------
@@ -427,6 +437,20 @@ Each request looks up the predictor and the domain table. The scope is:
    at least 2;
 2. else group scope at the region's home group, for a domain-table hit;
 3. else chip scope.
+
+Revision 1.2: the choice is then raised to the floor held in ``SCOPE_FLOOR``
+(section 8). Floor 0 keeps it. Floor 1 sends a group-scope choice at chip
+scope, and floors 2 and 3 send every choice at system scope. A raised command
+carries 0 on ``fb_cmd_group``. The floor is applied once, when the scope is
+chosen in the cycle that writes the entry, and the entry stores the raised
+scope. A request that waits at the head of the intake for a free entry takes
+the floor in force when it gets one. Later broadcasts of the entry follow
+section 5.4 and are not raised again: RETRY keeps the stored scope,
+SCOPE_TOO_SMALL sends the entry at system scope, and the window is that of
+the final scope. An entry written before a floor write therefore keeps its
+scope through a wait for an older request of its line, through RETRY and
+through backoff. Training does not depend on the floor, so the predictor is
+trained when the floor is lowered again.
 
 A predictor entry is 16 bits: valid (bit 15), a 9-bit partial tag (bits
 [14:6]), a 2-bit confidence (bits [5:4]) and a 4-bit home-group hint (bits
@@ -474,13 +498,18 @@ address        register          access  reset           fields
 0x018          TRAIN_DROPS       RO, WC  0               [15:0] count, saturating;
                                                          any write clears it
 0x01C          BACKOFF           RW      64              [7:0] BASE, cycles
+0x020          SCOPE_FLOOR       RW      0               [1:0] SCOPE: 0 none,
+               (revision 1.2)                            1 chip, 2 and 3 system
 0x100 + 16r    REGION_BASE(r)    RW      0               [19:0] PA[49:30]
 0x104 + 16r    REGION_MASK(r)    RW      0               [19:0] PA[49:30] mask
 0x108 + 16r    REGION_CTRL(r)    RW      0               [31] VALID, [3:0] GROUP
 =============  ================  ======  ==============  =========================
 
-``r`` runs from 0 to 15. The sticky bits of ``STATUS`` are set by hardware
-and cleared by writing 1:
+``r`` runs from 0 to 15. ``SCOPE_FLOOR`` reads back as written, 3 included,
+and only ``rst_n`` resets it. In release 1.1 address 0x020 was unmapped and
+completed with ``apb_pslverr`` = 1. ``ID`` is unchanged.
+
+The sticky bits of ``STATUS`` are set by hardware and cleared by writing 1:
 
 ===  ======================  ================================================
 bit  name                    set when
@@ -538,6 +567,12 @@ credit returned and beat sent in one       both count
 cycle
 completions of several entries in one      sent one a cycle, order free
 cycle
+``SCOPE_FLOOR`` write and a request whose  either value; a request whose scope
+scope is chosen while the write crosses    is chosen after ``apb_pready`` takes
+into ``clk`` (revision 1.2)                the new value
+``SCOPE_FLOOR`` write and an entry         the entry keeps its stored scope
+written before it, waiting on an older     through the wait, RETRY and backoff
+request, RETRY or backoff (revision 1.2)   until it is released
 APB access during a core reset             ``apb_pslverr`` = 1, no effect
 APB reset during an access                 no write in the core domain
 overlapping domain-table regions           the lowest-numbered region wins

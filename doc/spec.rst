@@ -204,6 +204,17 @@ while the predictor clock is stopped, because no other lookup is made in that
 time. A lookup during the clear after reset misses, and a result that is not
 valid gives a hinted group of 0.
 
+Revision 1.2 adds the scope floor (``SCOPE_FLOOR``, interface, sections 7 and
+8). The floor register is read directly by the cycle-3 select and is never
+copied into the port register or stage 1, so a request that waits at the head
+of the intake takes the floor in force when its entry is written. The floor
+folds into the select instead of following it: group scope only for a
+predictor or domain-table hit at floor 0, and system scope whenever floor bit
+1 is set. This adds one gate to the cycle-3 path and no cycle, and the path
+from the floor register is an ordinary ``clk`` path. The entry keeps the
+group choice, and the fabric port sends group 0 for every command whose
+scope is not group. Training does not depend on the floor.
+
 A DONE or LOST that finds its entry waiting for a combined response pushes a
 training update, with the entry's line and ``fb_crsp_group``, into an in-order
 queue of four. The head update reads its bank word, the rule of interface,
@@ -451,6 +462,14 @@ synchronizes the acknowledge, completes the access with ``apb_pready`` and
 lowers the request. The core side sees the request fall and lowers the
 acknowledge. A core-register access takes four wait states.
 
+A core register is written at the edge at which the acknowledge rises, and
+the acknowledge then passes two ``pclk`` synchronizer flops and the
+``apb_pready`` register. A new ``SCOPE_FLOOR`` value (revision 1.2) is
+therefore in its flop more than two ``pclk`` periods (16 cycles) before
+``apb_pready``, and a request transferred after ``apb_pready`` reaches cycle 3
+at least 3 cycles later. The two floor bits load at one edge, so a change from
+1 to 2 never gives a request 0 or 3.
+
 The APB side answers an unmapped address, and an access that starts while it
 sees the core domain in reset, by itself with one wait state. Both complete
 with ``apb_pslverr`` = 1 and have no effect.
@@ -497,6 +516,10 @@ received and saturates at 7. The count is loaded at the end of the response
 cycle, and the entry becomes ready that many cycles later than it would after
 SCOPE_TOO_SMALL. The shortest wait is 16 cycles and the longest is
 255 + 16 x 7 + 4 x 15 = 427 cycles, which the 9-bit count holds.
+
+Revision 1.2: at a scope floor above 0 every first broadcast is at chip or
+system scope, so ``BACKOFF.BASE`` should be set at least to the round trip of
+the floor's scope, at most 255 cycles.
 
 The backoff breaks a livelock between retried requests. An entry that lost an
 exchange still protects its line from its reflection until its combined
@@ -704,6 +727,51 @@ entries and slots free in the next cycle exactly, so it never holds back a
 request that could move on. Retries and collisions lengthen
 lifetimes as well, and the budget counts neither.
 
+5.4 Throughput at a scope floor
+-------------------------------
+
+Revision 1.2. At floor 1 every first broadcast is at chip scope, and at floors
+2 and 3 at system scope, with the window register of that scope at its reset
+value. The lifetime of section 5.1 then changes in the round trip and in the
+window term, which is W for READ, READ_EXCL and WRITEBACK and W - 1 for CLAIM
+and KILL. This specification states no chip or system round trip, so the
+following table takes the 64 cycles of the group scope for both, which is
+also the testbench fabric's round trip at every scope (section 11.3). Every
+lifetime includes the 0.3 cycles by which the simulated average exceeds the
+estimate under load (section 5.1).
+
+At floor 1 a line whose home group is on another chip is answered
+SCOPE_TOO_SMALL and sent again at system scope, 4 cycles after the response
+(section 11.3). Such a line adds 64 + 4 = 68 cycles and the difference between
+the system and chip window terms, 7.6 - 3.6 = 4, so 72 cycles in all. With a
+share h of the lines homed on another chip, the floor-1 lifetime is
+78.2 + 72 h. The full-load workload of section 7.4 spreads its homes evenly
+over the 16 groups of two chips, so h is 0.5 there.
+
+=====  ==============  ===  ========================  ========  ================
+floor  scope           W    window term               lifetime  per 1,000 cycles
+=====  ==============  ===  ========================  ========  ================
+0      group           2    0.6 x 2 + 0.4 x 1 = 1.6   76.2      525
+1      chip, h = 0     4    0.6 x 4 + 0.4 x 3 = 3.6   78.2      511.5
+1      chip, h = 0.5   4    as above                  114.2     350
+2, 3   system          8    0.6 x 8 + 0.4 x 7 = 7.6   82.2      486.6
+=====  ==============  ===  ========================  ========  ================
+
+Each lifetime at h = 0 is 4 + 64 + 1 + 3.6 + 1.6 + 0.1 + 0.3 = 74.6 cycles
+plus the window term, and the rate is 40 entries divided by the lifetime, for
+instance 40 / 82.2 = 0.487 at floor 2. The goal of 500 requests per 1,000
+cycles needs a lifetime of at most 80 cycles. Floor 1 meets it only while
+the chip round trip is at most 80 - 10.6 - 3.6 = 65.8 cycles and h is below
+(80 - 78.2) / 72 = 0.025. Floor 2 misses it by 13 per 1,000 cycles at a
+64-cycle round trip, and meets it only with a system round trip of at most
+80 - 10.6 - 7.6 = 61.8 cycles, or with 0.5 x 82.2 = 41.1, that is 42,
+entries, above the top of the range of section 5.2. For a workload whose
+lines are homed on both chips, floor 2 is therefore faster than floor 1. The
+locked goal applies at floor 0.
+
+The bus waits are taken at the rate of floor 0, and a lower rate shortens
+them a little.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -856,7 +924,10 @@ adds leaf gates on every register bank with an enable, but not on a bank
 whose synchronous reset takes priority over its enable. Each predictor bank
 has a leaf gate of its own, enabled by the bank's ``ce_in`` alone. The domain
 table has one as well, enabled by the core reset or a table register write,
-because its registers reset synchronously and change at no other time. The banks
+because its registers reset synchronously and change at no other time. The
+core registers of the APB bridge, ``SCOPE_FLOOR`` of revision 1.2 included,
+reset with priority over their write enables, so they have no leaf gate and
+are clocked by the ungated ``clk``. The banks
 have no reset, so while the core domain is in reset every bank is enabled and
 word 0 is written with zeros in every cycle. The clear after reset then writes
 every word. Data at rest in a macro needs no clock.
@@ -1345,8 +1416,10 @@ run             model            configuration                             state
 ==============  ===============  ========================================  =========  ==================
 message-pair    ``cm_message``   two home masters with two entries each,   26,457     3 s
                                  one line
-message-scopes  ``cm_message``   two home masters with one entry each and  1,256,821  155 s (35 s search,
-                                 a remote master outside the home group               120 s liveness)
+message-scopes  ``cm_message``   two home masters with one entry each and  2,253,377  221 s on three
+                                 a remote master outside the home group               threads (60 s
+                                 on the home chip (revision 1.2)                      search, 161 s
+                                                                                      liveness)
 pipeline        ``cm_pipeline``  three entries, two lines, cycle by cycle  382,770    146 s, two threads
                                                                                       (29 s search,
                                                                                       117 s liveness)
@@ -1375,13 +1448,29 @@ following properties:
 
 The message model leaves out timing and backoff, so the livelock of section
 3.2 is left to the testbench. Credit counters are unbounded delays and a line
-moves as one message, without beats. Chip scope, illegal commands, resets and
-training are left out. With the remote master the home masters have one entry
+moves as one message, without beats. Illegal commands, resets and training
+are left out. With the remote master the home masters have one entry
 each, and the remote master issues READ and READ_EXCL only. A configuration
 with two entries on each home master beside the remote master explored 12.9
 million states in 400 s without an error and without finishing, and was cut
 back. A second master outside the home group is not modelled, so the case of
 two remote masters in design review row S2 is not run.
+
+Revision 1.2 settles whether the scope floor only removes behaviour from the
+message model. The model chooses every first broadcast's scope freely. A home
+master chooses group or system scope, and the remote master its own group or
+system scope. Floors 2 and 3 keep only the system-scope choices, which the
+model already explores. Chip scope was left out, so floor 1 needed an
+extension. With the remote master on another chip, chip scope reaches what
+group scope reaches for every modelled master and is judged the same by the
+fabric. With the remote master on the home group's chip, chip scope reaches
+every master like system scope, but a chip-scope DONE does not clear the
+home's record of copies outside the home group (section 4.1). The model now
+places the remote master on the home chip and lets a home master's
+invalidating command also choose chip scope. Its other commands, and the
+remote master's, act at chip scope exactly as at system scope and are left to
+that choice. The message-scopes run below is that of revision 1.2. Release
+1.1's model explored 1,256,821 states in 105 s on three threads.
 
 The message model settles the following rules, which this specification
 adopts:
@@ -1438,7 +1527,10 @@ choice with the predictor and its training, the domain table, completion
 status, the data moved, the order for each line, lost lines and the fabric's
 combining rules. Where the interface leaves a result open, such as the scope
 of a request whose lookup and entry fall in different cycles, it expects
-either outcome. It generates each run's stimulus and expected results into
+either outcome. Revision 1.2 adds the scope floor. A request pushed before a
+``SCOPE_FLOOR`` write whose entry is written while the write may be crossing
+expects either floor, and a request pushed after the write expects the new
+one. It generates each run's stimulus and expected results into
 ``tests/cases/`` from a fixed seed, and ``--check`` regenerates them and
 compares.
 
