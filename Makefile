@@ -35,6 +35,7 @@ include model/model.mk
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Own netlist checks
@@ -87,7 +88,7 @@ check-sources: $(BUILD)/floorplan.odb scripts/power_sources.tcl
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS = check-cases test assert-cases flow-check early check-floorplan check-floorplan-selftest reset-xcheck-synth
+CI_STEPS = check-cases test assert-cases flow-check early check-floorplan check-floorplan-selftest reset-xcheck-synth rev12-bench
 
 ci: $(CI_STEPS)
 
@@ -99,6 +100,7 @@ $(addprefix ci-,$(CI_STEPS)): ci-%: %
 
 # The bench and mutant runs share the machine with the flow's 8 threads
 ci-test: THREADS = 6
+ci-rev12-bench: THREADS = 4
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,74 @@
+# ============================================================================
+# eco.mk    revision 1.2 on release 1.1's final database
+# ============================================================================
+
+REV12         = build/rev12
+REV12_SRC     = $(REV12)/src
+REV12_PATCH  ?= eco/scope_floor.patch
+REV12_CONFIG  = signoff/bajada_cm_rev12.toml
+REV12_COPIED  = rtl model tb tests design.json
+REV12_ORIGINALS = $(sort $(filter-out %.pyc,$(shell find $(filter-out design.json,$(REV12_COPIED)) -type f)) design.json)
+
+# Release 1.1's settings, with the revision's build folder
+REV12_ENV  = FLOW_BUILD=$(REV12) FLOW_THREADS=$(THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_ROUTABILITY=$(FLOW_ROUTABILITY) \
+             FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(FLOW_TOP)
+REV12_ROAD = env $(REV12_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
+REV12_DRT  = FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)
+
+.PHONY: rev12-src rev12-synth rev12-bench
+
+rev12-src:     $(REV12)/design.json
+rev12-synth:   $(REV12)/synth.v
+
+$(REV12):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Stamps by content
+# ----------------------------------------------------------------------------
+
+# As flow.mk's stamps, with the file list read when the recipe runs, since
+# the patched copy's sources are known only once it exists
+define rev12_stamp
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+rev12_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV12)/design.json)
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+$(REV12)/src.inputs: FORCE | $(REV12)
+	$(call rev12_stamp,$(REV12_ORIGINALS) $(REV12_PATCH))
+
+$(REV12_SRC)/design.json: $(REV12)/src.inputs
+	rm -rf $(REV12_SRC)
+	mkdir -p $(REV12_SRC)
+	cp -r $(REV12_COPIED) $(REV12_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(REV12_SRC) < $(REV12_PATCH)
+	touch $@
+
+$(REV12)/design.json: $(REV12_SRC)/design.json eco/rev12_design.py
+	python3 eco/rev12_design.py $< $@ $(REV12_SRC)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+$(REV12)/synth.inputs: FORCE $(REV12)/design.json
+	$(call rev12_stamp,$(rev12_files) flow/synth.tcl flow/kit.tcl,$(REV12_ENV) $(FLOW_SYNTH_ARGS))
+
+$(REV12)/synth.v: $(REV12)/synth.inputs
+	$(FLOW_TIME) $(REV12)/synth.time env $(REV12_ENV) FLOW_FILES="$(rev12_files)" $(FLOW_SYNTH_ARGS) \
+	  yosys -q -l $(REV12)/synth.log -c flow/synth.tcl
+	@tail -n 25 $(REV12)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Function of the patched copy
+# ----------------------------------------------------------------------------
+
+# The patched bench's runs on the patched RTL, for CI
+rev12-bench: $(REV12)/design.json
+	signoff run $(REV12_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/rev12_bench
