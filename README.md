@@ -12,7 +12,7 @@ master: interface*, and the hand-off in *Bajada-cm coherence master:
 integration*. The history of the runs and of this page is in *Bajada-cm:
 runs*, beside the run records in `runs/`.
 
-![bajada_cm: die, SRAM macros and standard cells by unit, final database of run R14 (release 1.1), drawn by flow/die_picture.py](runs/die.png)
+![bajada_cm: die, SRAM macros and standard cells by unit, final database of release 1.1 (run R14, built again in run R15 to the same figures), drawn by flow/die_picture.py](runs/die.png)
 
 ## Releases
 
