@@ -83,6 +83,8 @@ R14    table gate, 94aceb2     second later    1.1       not read  not read 0 (G
        (release 1.1, record)   round
 R14    table gate, 94aceb2     third later     22.1      0         3.2      0 (GRT)     0        9,195 um2
        (release 1.1, record)   round, final
+R15    table gate, 94aceb2     third later     22.1      0         3.2      0 (GRT)     0        9,195 um2
+       (release 1.1 again)     round, final
 =====  ======================  ==============  ========  ========  ======== ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -109,6 +111,10 @@ R14 is release 1.1's run of record of commit 56d3101 and its second build
 at 6 and 10 threads; both read SIGNOFF OPEN with drc alone open on its
 tool: row (runs/ record R14). Its second-round hold and slew are not in the
 table since the round's judge listed only its misses.
+
+R15 built release 1.1's database again from an empty build folder, at the
+pinned thread counts, as the start of revision 1.2; its final summary and
+its rounds' judges equal R14's to the last digit (runs/ record R15).
 
 History from the README
 =======================
