@@ -309,6 +309,17 @@ presented from the first cycle after ``rst_n`` rises is accepted once
 reset completes with ``apb_pslverr`` = 1 and has no effect, and an APB reset
 keeps the core registers (interface, sections 6.1 and 6.3).
 
+Revision 1.2 adds the core register ``SCOPE_FLOOR`` at 0x020 (interface,
+section 8), which raises the scope chosen when a request takes its entry:
+0 leaves it, 1 sends group-scope choices at chip scope, and 2 and 3 send
+every choice at system scope. The core reset returns it to 0, so software
+that keeps group scope off writes it again after every core reset, within
+the 256 cycles of the predictor clear, and reads it back after an APB reset
+(interface, sections 6.1 and 6.3). Entries written before a floor write
+keep their scope until they are released. The pins, timing views and power
+figures of this document are those of release 1.1; the revision changes no
+pin.
+
 7.2 Credits after reset
 -----------------------
 
