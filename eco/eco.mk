@@ -72,3 +72,41 @@ $(REV12)/synth.v: $(REV12)/synth.inputs
 # The patched bench's runs on the patched RTL, for CI
 rev12-bench: $(REV12)/design.json
 	signoff run $(REV12_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/rev12_bench
+
+# ----------------------------------------------------------------------------
+# Sign-off of the revision
+# ----------------------------------------------------------------------------
+
+# The command on the revision's configuration and the own steps on its
+# netlist, SPEF and chains, each step in a folder of its own emptied first.
+# The floorplan, feed points and outline are release 1.1's and are not
+# judged again.
+REV12_OWN   = check-macro-spacing reset-xcheck scan-shift vt-share power-ratio
+REV12_STEPS = $(addprefix rev12-step-,$(REV12_OWN))
+REV12_STEP_FOLDER = build/signoff/rev12_steps
+
+REV12_STEP_ARGS_check-macro-spacing = BUILD=$(REV12)
+REV12_STEP_ARGS_reset-xcheck        = NETLIST=$(REV12)/final.v NETSIM_BUILD=$(REV12_STEP_FOLDER)/reset-xcheck
+REV12_STEP_ARGS_scan-shift          = NETLIST=$(REV12)/final.v CHAINS=$(REV12)/scan_chains_ordered.txt NETSIM_BUILD=$(REV12_STEP_FOLDER)/scan-shift
+REV12_STEP_ARGS_vt-share            = VT_ODB=$(REV12)/final.odb
+REV12_STEP_ARGS_power-ratio         = NETLIST=$(REV12)/final.v ODB=$(REV12)/final.odb SPEF=$(REV12)/final.spef POWER_BUILD=$(REV12_STEP_FOLDER)/power-ratio
+
+.PHONY: signoff-rev12 rev12-command $(REV12_STEPS)
+
+signoff-rev12:
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) rev12-command $(REV12_STEPS) \
+	  && echo "make signoff-rev12: every step passed" \
+	  || { echo "make signoff-rev12: a step failed, see above"; exit 1; }
+
+rev12-command:
+	mkdir -p build/signoff
+	signoff run $(REV12_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rev12 | tee build/signoff/rev12.txt
+	tail -n 1 build/signoff/rev12.txt | grep -q '^SIGNOFF PASS'
+
+$(REV12_STEPS): rev12-step-%:
+	rm -rf $(REV12_STEP_FOLDER)/$*
+	mkdir -p $(REV12_STEP_FOLDER)/$*
+	@for file in $(REV12)/final.v $(REV12)/final.odb $(REV12)/final.spef $(REV12)/final.gds $(REV12)/scan_chains_ordered.txt; do \
+	  test -f $$file || { echo "$*: $$file does not exist"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -o $(REV12)/final.gds -o $(REV12)/final.odb $* $(REV12_STEP_ARGS_$*)
