@@ -88,3 +88,55 @@ R11: +0.78 ps). Its start point is now ``u_write_buffer.wdat_tag[6]``
       1639.9   data arrival time
       1670.7   data required time
         30.8   slack (MET)
+
+The change and its function
+===========================
+
+``eco/scope_floor.patch`` changes, in the copy under ``build/rev12/src/``:
+
+* ``cm_apb_bridge``: the register ``scope_floor_state[1:0]`` on the free
+  ``clk`` with the other core registers, written through the existing
+  request and acknowledge crossing; 0x020 decoded as a core register and
+  read back as ``{30'd0, floor}``;
+* ``cm_intake``: the floor folded into the cycle-3 scope select (group scope
+  only for a hit at floor 0, system scope for floor bit 1), one gate deep;
+* ``cm_fabric_port``: group 0 on a command that is not at group scope, with
+  two assertions;
+* the reference model, the message model (chip scope for a home master's
+  invalidating command), the bench (the case-file folder as the define
+  ``BAJADA_CM_CASES``, the unmapped test address moved from 0x020 to 0x024,
+  request arrays of 16,384, the new ``floor`` case file played in the run
+  ``+test=latency,floor``) and ``tests/cases/apb.txt``.
+
+The bench holds at most twelve runs, so the floor's case file runs after
+``latency`` in one run. The patched RTL synthesized by release 1.1's script
+has 55,629 cells (release 1.1: 55,842), 9,423 flops (9,421) and the same 136
+clock gates. Figures of the whole function group on the patched RTL
+(``signoff run signoff/bajada_cm_rev12.toml --only
+lock,design,bench,mutants,coverage``):
+
+=====================================  =============  ===============
+figure                                 release 1.1    revision 1.2
+=====================================  =============  ===============
+bench runs                             12 of 12       12 of 12
+``bench_requests_per_kcycle``          523.6          523.6
+``bench_floor1_requests_per_kcycle``   none           509.2
+``bench_floor2_requests_per_kcycle``   none           485.1
+request to broadcast, floors 0 to 3    5              5
+snoop to response, floors 0 to 3       2              2
+coverage, lines and branches           100%, 100%     100% of 1,074, 100% of 464
+mutants (default draw)                 29/30, 20/20   29/30, 20/20
+=====================================  =============  ===============
+
+The bench also passes its twelve runs on the synthesized patched netlist
+(``gatesim``, 12 of 12 on ``files.synth``; the final netlist did not exist
+then). The default draw of mutants held none in the new logic, so further
+draws were run with ``--seed 1`` to ``--seed 8``. Seed 6 drew two mutants
+in the new logic, both caught: the floor's write enable with
+``region_access`` stuck at 1 (run ``apb``) and the 0x000 to 0x01C decode
+stuck at 1 (run ``resets``). Those draws also show a weakness of the bench
+that release 1.1 shares: of the 30 mutants drawn over all modules it caught
+23, 21, 25, 24, 23, 25, 26 and 20 for seeds 1 to 8, against the bar of 26,
+so only the default draw and seed 7 meet it. The survivors lie in unchanged
+logic (tracker entries, age arbiter, APB finish, domain table), and no
+better test was written for them in this run.
