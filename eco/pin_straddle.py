@@ -82,6 +82,32 @@ def crossed(lines, low, point, high):
     return any(line != point for line in lines[first:bisect.bisect_right(lines, high)])
 
 
+def straddles(inst, iterm, segments, x, y):
+    for mpin in iterm.getMTerm().getMPins():
+        for shape in mpin.getGeometry():
+            layer = shape.getTechLayer()
+            if layer is None or layer.getType() != "ROUTING":
+                continue
+            x0, y0, x1, y1 = placed_box(inst, shape)
+            span = None
+            for segment_layer, start, end in segments:
+                if segment_layer != layer.getName():
+                    continue
+                if max(start[0], end[0]) < x0 or min(start[0], end[0]) > x1 \
+                        or max(start[1], end[1]) < y0 or min(start[1], end[1]) > y1:
+                    continue
+                piece = (max(min(start[0], end[0]), x0), max(min(start[1], end[1]), y0),
+                         min(max(start[0], end[0]), x1), min(max(start[1], end[1]), y1))
+                span = piece if span is None else (min(span[0], piece[0]), min(span[1], piece[1]),
+                                                   max(span[2], piece[2]), max(span[3], piece[3]))
+            if span is None:
+                continue
+            if crossed(lines_x, min(span[0], x), x, max(span[2], x)) \
+                    or crossed(lines_y, min(span[1], y), y, max(span[3], y)):
+                return True
+    return False
+
+
 # Region of the change
 near = None
 if changed_file:
@@ -120,28 +146,11 @@ for net in block.getNets():
             checked += 1
             if segments is None:
                 segments = wire_segments(net.getWire())
-            layer = access.getLayer().getName()
-            for mpin in iterm.getMTerm().getMPins():
-                for shape in mpin.getGeometry():
-                    if shape.getTechLayer() is None or shape.getTechLayer().getName() != layer:
-                        continue
-                    x0, y0, x1, y1 = placed_box(inst, shape)
-                    if not (x0 <= x <= x1 and y0 <= y <= y1):
-                        continue
-                    low_x = high_x = x
-                    low_y = high_y = y
-                    for segment_layer, start, end in segments:
-                        if segment_layer != layer:
-                            continue
-                        if start[1] == end[1] == y and min(start[0], end[0]) <= x1 and max(start[0], end[0]) >= x0:
-                            low_x = min(low_x, max(min(start[0], end[0]), x0))
-                            high_x = max(high_x, min(max(start[0], end[0]), x1))
-                        if start[0] == end[0] == x and min(start[1], end[1]) <= y1 and max(start[1], end[1]) >= y0:
-                            low_y = min(low_y, max(min(start[1], end[1]), y0))
-                            high_y = max(high_y, min(max(start[1], end[1]), y1))
-                    if crossed(lines_x, low_x, x, high_x) or crossed(lines_y, low_y, y, high_y):
-                        found.append((net.getName(), f"{inst.getName()}/{iterm.getMTerm().getName()}",
-                                      x / dbu, y / dbu))
+            # A window that holds the net's wire on any shape of the pin,
+            # but not the access point, stops the router
+            if straddles(inst, iterm, segments, x, y):
+                found.append((net.getName(), f"{inst.getName()}/{iterm.getMTerm().getName()}",
+                              x / dbu, y / dbu))
 
 with open(output, "w") as handle:
     for net_name, pin, x, y in found:

@@ -64,14 +64,21 @@ Neither the flop nor its net was touched by the round. The retry of
 ``flow/eco2.tcl`` then reran the router in the same session, which routed
 the whole block again.
 
-``eco/pin_straddle.py`` finds every such pin: a wired pin whose access
-point and the wire's entry into the pin shape lie on two sides of a gcell
-line. On the round's database it flags 369 pins in the block, the named pin
-among them, and 19 within 10 um of its net (a run with that net as the
-changed net). It is written for the revision's ECO route: run on the placed
-database before routing, over the region of the changed nets, it names the
-nets that lose their wires, so that the router draws them again from their
-access points inside its windows.
+``eco/pin_straddle.py`` finds every such pin: a wired pin with a shape on a
+routing layer that the net's wire overlaps, where a gcell line separates
+that overlap from the pin's access point. The same failure came back in a
+trial of the revision's ECO route (on a test patch of the lead's, not the
+revision's), on ``u_tracker.g_entry[12].u_entry.arrived[3]/D``: its access
+point is a via down to the M1 shape at x = 65.097 um, and the wire meets
+the pin's M2 bar from the west across the gcell line at x = 64.980 um. The
+script's first version looked only at the access point's own layer and
+missed that pin; the version committed flags both named pins. It flags
+1,571 pins (1,263 nets) on round 1's database and 1,605 pins (1,297 nets)
+on release 1.1's final database, which routed clean through them because
+no marker brought a window there. It is written for the revision's ECO
+route: run on the placed database before routing, over the region of the
+changed nets, it names the nets that lose their wires, so that the router
+draws them again from their access points inside its windows.
 
 Gate-enable path
 ================
