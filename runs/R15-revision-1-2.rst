@@ -67,7 +67,7 @@ the whole block again.
 ``eco/pin_straddle.py`` finds every such pin: a wired pin with a shape on a
 routing layer that the net's wire overlaps, where a gcell line separates
 that overlap from the pin's access point. The same failure came back in a
-trial of the revision's ECO route (on a test patch of the lead's, not the
+trial of the revision's ECO route (on a small test patch, not the
 revision's), on ``u_tracker.g_entry[12].u_entry.arrived[3]/D``: its access
 point is a via down to the M1 shape at x = 65.097 um, and the wire meets
 the pin's M2 bar from the west across the gcell line at x = 64.980 um. The
