@@ -25,7 +25,7 @@ off, so no release in the following table is signed off.
 |---|---|---|---|---|---|---|
 | 1.0 | `f2bcac4` | `b4a2aac` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (R11); SIGNOFF FAIL, 25 passed, on a rebuild of the same flow on a second machine | SIGNOFF FAIL, 28 passed, `drc` failed | R11 |
 | 1.1 | `4c9de7d` | `56d3101` (flow of `3caa36b`) | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (run of record, 8/12 threads); SIGNOFF OPEN, 28 passed, on a second build at 6/10 threads; `git diff 56d3101 4c9de7d` touches only documents and records (README.md, doc/integration.rst, runs/) | SIGNOFF FAIL, 28 passed, `drc` failed | R14 |
-| 1.2 | in progress | release 1.1's routed database | `94aceb2` and `eco/scope_floor.patch` | in progress | in progress | R15, in progress |
+| 1.2 | not released | release 1.1's routed database | `94aceb2` and `eco/scope_floor.patch` (`0bdf00f`) | not run: the ECO on the routed database has not been built | not run | R15 (function and start database only) |
 
 The commit of 1.1 carries R14's record, its runs/signoff.csv, its rows of the
 runs table and the integration figures of its final database. Besides R11's
@@ -46,32 +46,36 @@ of release 1.1 (commit `56d3101`, record in `4c9de7d`): its sign-off run,
 figures in runs/signoff.csv, its own steps and its final database (runs/
 record R14). Where R14's record gives a verdict without a figure, or omits
 an own step (it gives the power ratios alone), the run named in parentheses
-gives the figure on the same RTL and bench.
+gives the figure on the same RTL and bench. The column of release 1.2 holds
+run R15's figures of the patched copy of commit `0bdf00f` (`signoff run
+signoff/bajada_cm_rev12.toml --only lock,design,bench,mutants,coverage`,
+and `gatesim` on the synthesized patched netlist). Its layout has not been
+built, so the rest of the column is empty.
 
 | target | limit | release 1.1 (run R14) | release 1.2 (run R15) |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 500 | 523.6 (`bench`, full-load workload) | |
-| request to broadcast, uncontended | at most 6 cycles | 5 | |
-| snoop to partial response | at most 5 cycles | 2 | |
-| bench runs | 12 of 12 | `bench` and `gatesim` passed (R11: 12 of 12, and 24 of 24 on the synthesized and final netlists) | |
-| line and branch coverage | at least 90% each | `coverage` passed (R11: 100% of 1,062 lines and of 455 branches) | |
-| mutants caught | 26 of 30 and 14 of 20 | `mutants` passed (R11: 29 of 30 and 20 of 20) | |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,834 | |
-| die area | at most 32,333 um2 | 32,332.6 um2 | |
-| scan chains | by domain, no synchronizer end | R11: 7 x 1,337 (`clk`) and 58 (`pclk`), shift passing on every chain (R13: scan shift passed) | |
-| setup and hold, SS, TT and FF, both modes | no negative slack | setup +22.1 ps at SS, hold +3.2 ps (+8.3 ps at SS and +3.2 ps at FF by the flow's report) | |
-| clock slew, port-register skew | at most 60 ps, 62.5 ps | `clocks` passed; the last ECO round met its targets of 55 ps clock slew at TT and 55 ps port skew | |
-| slew, capacitance and fanout | Liberty's limits | `electrical` passed; the last ECO round met 300 ps of data slew, ports included | |
-| routing, DRC and LVS | clean | no router marker, LVS clean; DRC 8 markers of M4.S.2 inside the `fakeram_256x64` abstract, open on a `tool:` row | |
-| global-route overflow | none | none | |
-| SLVT share of standard-cell area | at most 28% | R11: 4.41% (R13: passed) | |
-| idle and quarter-load power ratios | at most 15% and 40% | 8.0% and 36.6% of the workload's 30.10 mW | |
-| static IR drop at full-load power | at most 2.4% per rail | `ir` passed (R13, at the same 39.81 mW: 1.71% VDD, 2.06% VSS) | |
-| IR drop at 1.25 times full-load power | at most 3% per rail | IR-MARGIN PASS (R11: 2.24% VDD, 2.60% VSS) | |
-| `clk` spread and mean at SS | at most 120 ps and 480 ps | 133.3 ps and 537.7 ps (475.3 to 608.6 ps), both missed | |
-| hold cells | at most 1,000 | 2,098, missed | |
-| power at idle, quarter and full load | reported | 10.70, 16.06 and 27.93 mW at TT, 9.20 mW of it the SRAMs' estimate; sign-off 39.81 mW | |
-| hand-off views | `make check-views` | CHECK-VIEWS PASS | |
+| sustained requests per 1,000 cycles | at least 500 | 523.6 (`bench`, full-load workload) | 523.6 at floor 0; 509.2 at floor 1 and 485.1 at floor 2 (own figures, no bound) |
+| request to broadcast, uncontended | at most 6 cycles | 5 | 5 at floors 0 to 3 |
+| snoop to partial response | at most 5 cycles | 2 | 2 at floors 0 to 3 |
+| bench runs | 12 of 12 | `bench` and `gatesim` passed (R11: 12 of 12, and 24 of 24 on the synthesized and final netlists) | 12 of 12 on the patched RTL and 12 of 12 on its synthesized netlist; no ECO netlist yet |
+| line and branch coverage | at least 90% each | `coverage` passed (R11: 100% of 1,062 lines and of 455 branches) | 100% of 1,074 lines and of 464 branches |
+| mutants caught | 26 of 30 and 14 of 20 | `mutants` passed (R11: 29 of 30 and 20 of 20) | 29 of 30 and 20 of 20 (default draw); 20 to 26 of 30 on eight other draws (see open items) |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,834 | 55,629 (patched RTL, release 1.1's script) |
+| die area | at most 32,333 um2 | 32,332.6 um2 | not built |
+| scan chains | by domain, no synchronizer end | R11: 7 x 1,337 (`clk`) and 58 (`pclk`), shift passing on every chain (R13: scan shift passed) | not built |
+| setup and hold, SS, TT and FF, both modes | no negative slack | setup +22.1 ps at SS, hold +3.2 ps (+8.3 ps at SS and +3.2 ps at FF by the flow's report) | not built |
+| clock slew, port-register skew | at most 60 ps, 62.5 ps | `clocks` passed; the last ECO round met its targets of 55 ps clock slew at TT and 55 ps port skew | not built |
+| slew, capacitance and fanout | Liberty's limits | `electrical` passed; the last ECO round met 300 ps of data slew, ports included | not built |
+| routing, DRC and LVS | clean | no router marker, LVS clean; DRC 8 markers of M4.S.2 inside the `fakeram_256x64` abstract, open on a `tool:` row | not built |
+| global-route overflow | none | none | not built |
+| SLVT share of standard-cell area | at most 28% | R11: 4.41% (R13: passed) | not built |
+| idle and quarter-load power ratios | at most 15% and 40% | 8.0% and 36.6% of the workload's 30.10 mW | not built |
+| static IR drop at full-load power | at most 2.4% per rail | `ir` passed (R13, at the same 39.81 mW: 1.71% VDD, 2.06% VSS) | not built |
+| IR drop at 1.25 times full-load power | at most 3% per rail | IR-MARGIN PASS (R11: 2.24% VDD, 2.60% VSS) | not built |
+| `clk` spread and mean at SS | at most 120 ps and 480 ps | 133.3 ps and 537.7 ps (475.3 to 608.6 ps), both missed | not built |
+| hold cells | at most 1,000 | 2,098, missed | not built |
+| power at idle, quarter and full load | reported | 10.70, 16.06 and 27.93 mW at TT, 9.20 mW of it the SRAMs' estimate; sign-off 39.81 mW | not built |
+| hand-off views | `make check-views` | CHECK-VIEWS PASS | not built |
 
 ## Use
 
@@ -110,7 +114,13 @@ the flow from the RTL to GDS, which rebuilt release 1.1 from an empty build
 folder at two thread settings to the same final summary (R14). In R14's
 sign-off run 27 checks pass, among them slack, clocks, electrical, routing,
 LVS, power and IR drop, and the hand-off views pass their check. The block
-is flat, so flat timing across a hierarchy has nothing to judge.
+is flat, so flat timing across a hierarchy has nothing to judge. Run R15
+built release 1.1's database again to R14's figures and read the
+gate-enable path of `u_predictor.u_bank_gate1` on it (+30.8 ps at SS,
+`scripts/gate_enable.tcl`). For release 1.2 the patch, the design review's
+rows F1 to F15, the message model with chip scope, and the patched bench
+with its floor run pass on the RTL and on the synthesized netlist, and CI
+runs the patched bench (`make rev12-bench`).
 
 Open, each item with its best figure:
 
@@ -133,10 +143,20 @@ Open, each item with its best figure:
   per-layer values leave 45 ps between estimate and extraction on R11's
   routed database before the ECO rounds (15.5 ps on its final database).
   They change placement, and so every stage.
-- DRT-1231: in the first later ECO round the detailed router stops on it,
-  and the retry in the same session routes the whole block again (R14: 345
-  markers after it, cleared by the second round). The cause is being
-  investigated in the release 1.2 work.
+- Release 1.2's layout: the script that copies the changed cones into
+  release 1.1's final database, routes only the changed nets and runs the
+  judged rounds has not run to its end on the patch, so the revision has
+  no database, sign-off run, views or power of its own. Its RTL, models,
+  bench, documents and review rows are in place (runs/ record R15).
+- DRT-1231: found (R15). A routing window that holds a net's wire on a pin
+  shape, but not the pin's access point beyond a gcell line, stops the
+  router, as at `u_write_buffer.hold_data3[85]/D` (access point 3 nm past
+  the line). `eco/pin_straddle.py` lists such pins (1,605 on release 1.1's
+  final database) for an ECO route to reroute; release 1.1's own rounds
+  are left as they are, and their retry still routes the whole block.
+- The bench meets the mutant bar on the default draw only: eight other
+  draws (`--seed 1` to `8`) caught 20 to 26 of 30 against 26, with the
+  survivors in logic that release 1.1 already had (runs/ record R15).
 - One mutant survives: an entry's term of a group clock enable held at 1,
   which keeps one group's clock running and changes no output
   (specification, section 11.5).
