@@ -147,3 +147,69 @@ that release 1.1 shares: of the 30 mutants drawn over all modules it caught
 so only the default draw and seed 7 meet it. The survivors lie in unchanged
 logic (tracker entries, age arbiter, APB finish, domain table), and no
 better test was written for them in this run.
+
+The ECO on release 1.1's final database
+=======================================
+
+``eco/scope_floor_eco.tcl`` reads release 1.1's final database, its
+synthesized netlist and the synthesized patched netlist. Registers, ports,
+macro outputs and gated clocks are cut points named alike in both netlists.
+Nets are matched by structure and by 4,096 random patterns, a match by
+patterns alone is proved by SAT sweeping, and the registers whose next-state
+function differs, with the new ones, are the endpoints to change. The cells
+of the patched netlist that feed them and have no proved twin in the
+database are copied in under new names, the old gates left without a load
+are swept, the new cells are placed in free sites with every start cell
+LOCKED, the two new flops hang on the leaf net of their neighbouring core
+registers and join the ``clk`` chain nearest them, and the changed nets are
+routed after ``eco/pin_straddle.py``'s nets have lost their wires. The first
+whole run of it on the patch (build folder of its own, 8 threads) gave:
+
+===========================================  ==========
+figure                                       value
+===========================================  ==========
+endpoints whose next state changed or new    112
+cells added (321 gates, 2 flops)             323
+cells removed (dead gates of the old cones)  218
+cells moved                                  0
+nets changed                                 1,584
+nets taken off for a pin across a gcell line 736
+router markers after passes 0, 1, 2, 3, end  13,767, 953, 539, 31, 0
+detailed route                               11 min 42 s, 16.5 GB
+===========================================  ==========
+
+The router passed the second optimization pass, where release 1.1's first
+later round had stopped, without DRT-1231. ``signoff run`` with the
+revision's configuration pointed at that routed database, ``--only
+frozen,goals``::
+
+    PASS  frozen       7 of 7 items passed, 106 s
+            note: placement: frozen.except allows 218 changes
+            note: clock_tree: frozen.except allows 2 changes
+            fail cells_added: 323 (at most 200)
+            fail nets_rerouted: 2134 (at most 649)
+
+The goals on the bench's figures and the die area fail there only because
+that run measured none of them. cells_moved (0) and cells_removed (218) met
+their goals. cells_added misses the ceiling of 200, since the proved plan
+needs 321 gates, and nets_rerouted (2,134, 3.3% of the 64,906 signal nets)
+misses the aim of 1%, as estimated: the 1,584 changed nets, the 736 nets at
+pins across a gcell line, and neighbours that the router moved. The script
+stopped after writing that database on an error in its own last lines, so
+the run's database was removed by make and the stage was started again; the
+extraction, the judged rounds, the finish stage, the whole sign-off run in
+``func`` and ``shift``, its release run, the own steps and the views of the
+revision were not reached in this session.
+
+What was not checked
+====================
+
+* No sign-off run of the revision beyond ``frozen`` and ``goals`` above, so
+  ``equiv``, ``rtl``, slack, slew, power, IR drop, DRC and LVS of the ECO's
+  layout are not known, nor the bench on its netlist.
+* The floor run does not hold a request in stage 1 across a floor write
+  (review row F2), does not reset ``presetn`` at each ``pclk`` phase of a
+  floor write (F7), and the bench fabric answers every scope in 64 cycles
+  (F5).
+* Release 1.1's own later rounds keep their retry after DRT-1231; only the
+  revision's ECO route takes the straddling nets' wires off beforehand.
