@@ -165,18 +165,18 @@ registers and join the ``clk`` chain nearest them, and the changed nets are
 routed after ``eco/pin_straddle.py``'s nets have lost their wires. The first
 whole run of it on the patch (build folder of its own, 8 threads) gave:
 
-===========================================  ==========
-figure                                       value
-===========================================  ==========
-endpoints whose next state changed or new    112
-cells added (321 gates, 2 flops)             323
-cells removed (dead gates of the old cones)  218
-cells moved                                  0
-nets changed                                 1,584
-nets taken off for a pin across a gcell line 736
-router markers after passes 0, 1, 2, 3, end  13,767, 953, 539, 31, 0
-detailed route                               11 min 42 s, 16.5 GB
-===========================================  ==========
+==============================================  =========================
+figure                                          value
+==============================================  =========================
+endpoints whose next state changed or new       112
+cells added (321 gates, 2 flops)                323
+cells removed (dead gates of the old cones)     218
+cells moved                                     0
+nets changed                                    1,584
+nets taken off for a pin across a gcell line    736
+router markers after passes 0, 1, 2, 3, end     13,767, 953, 539, 31, 0
+detailed route                                  11 min 42 s, 16.5 GB
+==============================================  =========================
 
 The router passed the second optimization pass, where release 1.1's first
 later round had stopped, without DRT-1231. ``signoff run`` with the
