@@ -15,10 +15,15 @@ REV12_ENV  = FLOW_BUILD=$(REV12) FLOW_THREADS=$(THREADS) FLOW_DENSITY=$(FLOW_DEN
 REV12_ROAD = env $(REV12_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 REV12_DRT  = FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)
 
-.PHONY: rev12-src rev12-synth rev12-bench
+.PHONY: rev12 rev12-src rev12-synth rev12-eco rev12-extract rev12-rounds rev12-final rev12-bench
 
 rev12-src:     $(REV12)/design.json
 rev12-synth:   $(REV12)/synth.v
+rev12-eco:     $(REV12)/eco.odb
+rev12-extract: $(REV12)/eco.spef
+rev12-rounds:  $(REV12)/rounds.txt
+rev12-final:   $(REV12)/final.odb
+rev12:         $(REV12)/final.odb $(REV12)/final.gds
 
 $(REV12):
 	mkdir -p $@
@@ -74,6 +79,59 @@ rev12-bench: $(REV12)/design.json
 	signoff run $(REV12_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/rev12_bench
 
 # ----------------------------------------------------------------------------
+# Cone copy, placement and routing on release 1.1's final database
+# ----------------------------------------------------------------------------
+
+$(REV12)/eco.inputs: FORCE | $(REV12)
+	$(call rev12_stamp,$(FLOW_SOURCES) eco/scope_floor_eco.tcl eco/pin_straddle.py,$(REV12_ENV) $(REV12_DRT))
+
+$(REV12)/eco.odb: $(BUILD)/final.odb $(BUILD)/synth.v $(REV12)/synth.v $(REV12)/eco.inputs
+	$(FLOW_TIME) $(REV12)/eco.time env $(REV12_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) $(REV12_DRT) \
+	  ECO_START=$(BUILD)/final.odb ECO_OLD_NETLIST=$(BUILD)/synth.v ECO_NEW_NETLIST=$(REV12)/synth.v \
+	  ECO_CHAINS=$(BUILD)/scan_chains_ordered.txt \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(REV12)/eco.log eco/scope_floor_eco.tcl \
+	  > $(REV12)/eco.out 2>&1 || { tail -n 5 $(REV12)/eco.out; false; }
+	@cat $(REV12)/eco_summary.txt
+
+$(REV12)/eco_extract.inputs: FORCE | $(REV12)
+	$(call rev12_stamp,$(FLOW_SOURCES) flow/eco_extract.tcl,$(REV12_ENV))
+
+$(REV12)/eco.spef: $(REV12)/eco.odb $(REV12)/eco_extract.inputs
+	$(FLOW_TIME) $(REV12)/eco_extract.time env $(REV12_ENV) FLOW_EXTRACT_STAGE=eco \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(REV12)/eco_extract.log flow/eco_extract.tcl \
+	  > $(REV12)/eco_extract.out 2>&1 || { tail -n 5 $(REV12)/eco_extract.out; false; }
+
+# ----------------------------------------------------------------------------
+# Judged rounds of release 1.1, only for a miss
+# ----------------------------------------------------------------------------
+
+$(REV12)/rounds.inputs: FORCE | $(REV12)
+	$(call rev12_stamp,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) eco/rev12_rounds.sh flow/eco_judge.tcl flow/eco_rounds.sh \
+	  flow/eco2.tcl flow/port_registers.tcl flow/eco_extract.tcl,$(REV12_ENV) $(REV12_DRT) FLOW_ECO_ROUNDS=$(FLOW_ECO_ROUNDS))
+
+# rounds.txt names the database that the finish stage reads: eco, or eco2
+# where the judge found a miss and the rounds ran
+$(REV12)/rounds.txt: $(REV12)/eco.odb $(REV12)/eco.spef $(REV12)/rounds.inputs
+	env $(REV12_ENV) $(REV12_DRT) FLOW_ECO_ROUNDS=$(FLOW_ECO_ROUNDS) eco/rev12_rounds.sh
+
+# ----------------------------------------------------------------------------
+# Results of the revision, beside the release's
+# ----------------------------------------------------------------------------
+
+$(REV12)/finish.inputs: FORCE | $(REV12)
+	$(call rev12_stamp,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,$(REV12_ENV))
+
+$(REV12)/final.odb: $(REV12)/rounds.txt $(REV12)/finish.inputs
+	$(FLOW_TIME) $(REV12)/finish.time env $(REV12_ENV) FLOW_FINISH_FROM=$$(cat $(REV12)/rounds.txt) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(REV12)/finish.log flow/finish.tcl \
+	  > $(REV12)/finish.out 2>&1 || { tail -n 5 $(REV12)/finish.out; false; }
+	@cat $(REV12)/final_summary.txt
+
+$(REV12)/final.gds: $(REV12)/final.odb flow/gds.py
+	$(FLOW_PYTHON) flow/gds.py $(REV12)/final.def $@ $(FLOW_TOP) > $(REV12)/gds.log 2>&1 || { tail $(REV12)/gds.log; false; }
+	@tail -n 1 $(REV12)/gds.log
+
+# ----------------------------------------------------------------------------
 # Sign-off of the revision
 # ----------------------------------------------------------------------------
 
@@ -93,7 +151,7 @@ REV12_STEP_ARGS_power-ratio         = NETLIST=$(REV12)/final.v ODB=$(REV12)/fina
 
 .PHONY: signoff-rev12 rev12-command $(REV12_STEPS)
 
-signoff-rev12:
+signoff-rev12: $(REV12)/final.gds
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) rev12-command $(REV12_STEPS) \
 	  && echo "make signoff-rev12: every step passed" \
 	  || { echo "make signoff-rev12: a step failed, see above"; exit 1; }
