@@ -25,7 +25,7 @@ off, so no release in the following table is signed off.
 |---|---|---|---|---|---|---|
 | 1.0 | `f2bcac4` | `b4a2aac` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (R11); SIGNOFF FAIL, 25 passed, on a rebuild of the same flow on a second machine | SIGNOFF FAIL, 28 passed, `drc` failed | R11 |
 | 1.1 | `4c9de7d` | `56d3101` (flow of `3caa36b`) | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (run of record, 8/12 threads); SIGNOFF OPEN, 28 passed, on a second build at 6/10 threads; `git diff 56d3101 4c9de7d` touches only documents and records (README.md, doc/integration.rst, runs/) | SIGNOFF FAIL, 28 passed, `drc` failed | R14 |
-| 1.2 | not released | release 1.1's routed database | `94aceb2` and `eco/scope_floor.patch` (`0bdf00f`) | not run: the ECO on the routed database has not been built | not run | R15 (function and start database only) |
+| 1.2 | not released | release 1.1's routed database | `94aceb2` and `eco/scope_floor.patch` (`0bdf00f`) | not run: the ECO's routed database was built once, its finish stage and GDS were not | not run | R15 |
 
 The commit of 1.1 carries R14's record, its runs/signoff.csv, its rows of the
 runs table and the integration figures of its final database. Besides R11's
@@ -143,11 +143,12 @@ Open, each item with its best figure:
   per-layer values leave 45 ps between estimate and extraction on R11's
   routed database before the ECO rounds (15.5 ps on its final database).
   They change placement, and so every stage.
-- Release 1.2's layout: the script that copies the changed cones into
-  release 1.1's final database, routes only the changed nets and runs the
-  judged rounds has not run to its end on the patch, so the revision has
-  no database, sign-off run, views or power of its own. Its RTL, models,
-  bench, documents and review rows are in place (runs/ record R15).
+- Release 1.2's layout: `eco/scope_floor_eco.tcl` copied the changed cones
+  into release 1.1's final database once (R15): 323 cells added against the
+  ceiling of 200, 218 removed, none moved, `frozen` 7 of 7, routed with no
+  marker, but 2,134 nets rerouted against the aim of 649 (1%). Its
+  extraction, judged rounds, finish stage and GDS, and so the revision's
+  sign-off run, views and power, were not reached (runs/ record R15).
 - DRT-1231: found (R15). A routing window that holds a net's wire on a pin
   shape, but not the pin's access point beyond a gcell line, stops the
   router, as at `u_write_buffer.hold_data3[85]/D` (access point 3 nm past
@@ -167,4 +168,7 @@ Open, each item with its best figure:
   and routing tail that `flow/eco2.tcl` shares with `flow/eco.tcl`, the two
   buffer-chain loops of `flow/clock_balance.tcl`, the cone walks of
   `scripts/hold_trace.tcl`, and the Liberty-reading head that
-  `scripts/clock_power.tcl` shares with the view scripts.
+  `scripts/clock_power.tcl` shares with the view scripts. Revision 1.2
+  adds two: the fill and routing tail of `eco/scope_floor_eco.tcl` and the
+  judge loop of `eco/rev12_rounds.sh`, which repeat release 1.1's
+  `flow/eco.tcl` and `flow/eco_rounds.sh`, left unchanged for release 1.1.
