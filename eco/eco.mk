@@ -102,12 +102,12 @@ $(REV12)/eco.spef: $(REV12)/eco.odb $(REV12)/eco_extract.inputs
 	  > $(REV12)/eco_extract.out 2>&1 || { tail -n 5 $(REV12)/eco_extract.out; false; }
 
 # ----------------------------------------------------------------------------
-# Judged rounds of release 1.1, only for a miss
+# Judged repair rounds, only for a miss
 # ----------------------------------------------------------------------------
 
 $(REV12)/rounds.inputs: FORCE | $(REV12)
-	$(call rev12_stamp,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) eco/rev12_rounds.sh flow/eco_judge.tcl flow/eco_rounds.sh \
-	  flow/eco2.tcl flow/port_registers.tcl flow/eco_extract.tcl,$(REV12_ENV) $(REV12_DRT) FLOW_ECO_ROUNDS=$(FLOW_ECO_ROUNDS))
+	$(call rev12_stamp,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) eco/rev12_rounds.sh eco/rev12_round.tcl eco/pin_straddle.py \
+	  flow/eco_judge.tcl flow/eco_extract.tcl,$(REV12_ENV) $(REV12_DRT) FLOW_ECO_ROUNDS=$(FLOW_ECO_ROUNDS))
 
 # rounds.txt names the database that the finish stage reads: eco, or eco2
 # where the judge found a miss and the rounds ran
@@ -168,3 +168,25 @@ $(REV12_STEPS): rev12-step-%:
 	  test -f $$file || { echo "$*: $$file does not exist"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory -o $(REV12)/final.gds -o $(REV12)/final.odb $* $(REV12_STEP_ARGS_$*)
+
+# ----------------------------------------------------------------------------
+# Views, power and IR margin of the revision
+# ----------------------------------------------------------------------------
+
+REV12_VIEWS = VIEWS_ODB=$(REV12)/final.odb VIEWS_GDS=$(REV12)/final.gds VIEWS_BUILD=build/rev12_views
+REV12_LOADS = LOADS_BUILD=build/rev12_loads CONFIG=$(REV12_CONFIG)
+
+.PHONY: rev12-views rev12-check-views rev12-power rev12-ir-margin
+
+rev12-views:
+	$(MAKE) --no-print-directory views $(REV12_VIEWS)
+
+rev12-check-views:
+	$(MAKE) --no-print-directory check-views $(REV12_VIEWS)
+
+rev12-power:
+	$(MAKE) --no-print-directory power NETLIST=$(REV12)/final.v ODB=$(REV12)/final.odb SPEF=$(REV12)/final.spef $(REV12_LOADS)
+
+# Drop from the revision's whole sign-off run, and its power table
+rev12-ir-margin:
+	$(MAKE) --no-print-directory ir-margin BUILD=$(REV12) IR_REPORT=build/signoff/rev12/report.json $(REV12_LOADS)
