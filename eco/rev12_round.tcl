@@ -214,7 +214,7 @@ set handle [open $build/${stage}_changed_nets.txt w]
 foreach name [dict keys $touched] { puts $handle $name }
 close $handle
 exec env STRADDLE_DB=$build/${stage}_placed.odb STRADDLE_CHANGED=$build/${stage}_changed_nets.txt \
-    STRADDLE_REACH_UM=10 STRADDLE_OUT=$build/${stage}_straddle.txt openroad -python -no_init -no_splash -exit \
+    STRADDLE_REACH_UM=4 STRADDLE_OUT=$build/${stage}_straddle.txt openroad -python -no_init -no_splash -exit \
     [file dirname [info script]]/pin_straddle.py >@ stdout 2>@ stderr
 set straddling 0
 set handle [open $build/${stage}_straddle.txt]
