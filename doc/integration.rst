@@ -28,6 +28,17 @@ alone. The block is therefore not signed off. Only a line that reads
 SIGNOFF PASS signs the block off, and the miss is listed in the README and
 in ``signoff/pending``.
 
+Release 1.2 (run R16) is a functional ECO on release 1.1's final database
+that adds the register ``SCOPE_FLOOR`` (section 7.1). ``make rev12`` builds
+it into ``build/rev12/`` from the patch ``eco/scope_floor.patch``, with 170
+cells added, 78 removed and no release 1.1 cell moved, and it keeps release
+1.1's outline, pins, pin order and clock tree. Its sign-off run
+(``signoff/bajada_cm_rev12.toml``) ends with SIGNOFF OPEN on ``drc`` (the
+same ``tool:`` row) and on the revision's own goal of rerouted nets, and
+its release run with SIGNOFF FAIL on both. Its views are built by ``make
+rev12-views`` into ``build/rev12_views`` (section 10) and its power is
+given in section 5.
+
 A figure measured on a layout names its run. Rules, budgets, port counts, the
 outline and the bump pattern do not depend on the layout, and each cites the
 document section that sets it.
@@ -184,6 +195,19 @@ quarter load  131.0                  6.86                    9.2                
 full load     523.6                  18.73                   9.2                  27.93
 ============  =====================  ======================  ===================  =======================
 
+The power of release 1.2, run R16, from ``make rev12-power`` on the
+revision's final netlist, database and parasitics, is given in the
+following table. The floor register stays at 0 in these windows.
+
+============  =====================  ======================  ===================  =======================
+window        requests per           std-cell (mW)           macros (mW),         total (mW)
+              1,000 cycles                                   estimate
+============  =====================  ======================  ===================  =======================
+idle          0                      1.51                    9.2                  10.71
+quarter load  131.0                  6.87                    9.2                  16.07
+full load     523.6                  18.74                   9.2                  27.94
+============  =====================  ======================  ===================  =======================
+
 The request rates are those of the window definitions (specification, section
 7.4). ``make power`` also prints the power of the SRAMs' Liberty views, which
 are typical views. That figure is shown for reference only and is not in the
@@ -316,9 +340,8 @@ every choice at system scope. The core reset returns it to 0, so software
 that keeps group scope off writes it again after every core reset, within
 the 256 cycles of the predictor clear, and reads it back after an APB reset
 (interface, sections 6.1 and 6.3). Entries written before a floor write
-keep their scope until they are released. The pins, timing views and power
-figures of this document are those of release 1.1; the revision changes no
-pin.
+keep their scope until they are released. The revision changes no pin,
+and its timing views and power are those of run R16 (sections 5 and 10).
 
 7.2 Credits after reset
 -----------------------
@@ -497,6 +520,13 @@ command                 action                                              resu
                         full-load total of ``make power`` with the power
                         of the sign-off report
 ======================  ==================================================  ================================
+
+For release 1.2, ``make rev12-views``, ``make rev12-check-views``, ``make
+rev12-power`` and ``make rev12-ir-margin`` run the same commands on
+``build/rev12/`` and write to ``build/rev12_views/`` and
+``build/rev12_loads/``. On the views of run R16 ``make rev12-check-views`` ends with CHECK-VIEWS
+PASS, and ``make rev12-ir-margin`` with IR-MARGIN PASS (2.14% on VDD and
+2.56% on VSS at 1.25 times the sign-off power).
 
 On the views of run R9, ``make check-views`` ended with CHECK-VIEWS FAIL: the
 models' arcs of ``fb_rdat_valid`` differed from the block's own timing by 25

@@ -85,6 +85,11 @@ R14    table gate, 94aceb2     third later     22.1      0         3.2      0 (G
        (release 1.1, record)   round, final
 R15    table gate, 94aceb2     third later     22.1      0         3.2      0 (GRT)     0        9,195 um2
        (release 1.1 again)     round, final
+R16    revision 1.2,           ECO stage,      19.3      0         3.2      0 (GRT)     0        not read
+       e526247 (release 1.2)   routed,
+                               extracted
+R16    revision 1.2,           round 1, final  20.6      0         6.0      0 (GRT)     0        9,204 um2
+       e526247 (release 1.2)
 =====  ======================  ==============  ========  ========  ======== ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -115,6 +120,13 @@ table since the round's judge listed only its misses.
 R15 built release 1.1's database again from an empty build folder, at the
 pinned thread counts, as the start of revision 1.2; its final summary and
 its rounds' judges equal R14's to the last digit (runs/ record R15).
+
+R16 is release 1.2's run of record: ``make rev12`` in a clean checkout of
+e526247 on release 1.1's build folder, the ECO on release 1.1's final
+database and one judged repair round that holds every start cell (hold the
+worst of SS, TT and FF from the rounds' judges). Its whole sign-off run
+read SIGNOFF OPEN with drc on its tool: row and the revision's nets_rerouted
+goal on a row of its own (runs/ record R16).
 
 History from the README
 =======================

@@ -12,7 +12,7 @@ master: interface*, and the hand-off in *Bajada-cm coherence master:
 integration*. The history of the runs and of this page is in *Bajada-cm:
 runs*, beside the run records in `runs/`.
 
-![bajada_cm: die, SRAM macros and standard cells by unit, final database of release 1.1 (run R14, built again in run R15 to the same figures), drawn by flow/die_picture.py](runs/die.png)
+![bajada_cm: die, SRAM macros and standard cells by unit, final database of release 1.2 (run R16), drawn by flow/die_picture.py](runs/die.png)
 
 ## Releases
 
@@ -25,7 +25,7 @@ off, so no release in the following table is signed off.
 |---|---|---|---|---|---|---|
 | 1.0 | `f2bcac4` | `b4a2aac` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (R11); SIGNOFF FAIL, 25 passed, on a rebuild of the same flow on a second machine | SIGNOFF FAIL, 28 passed, `drc` failed | R11 |
 | 1.1 | `4c9de7d` | `56d3101` (flow of `3caa36b`) | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (run of record, 8/12 threads); SIGNOFF OPEN, 28 passed, on a second build at 6/10 threads; `git diff 56d3101 4c9de7d` touches only documents and records (README.md, doc/integration.rst, runs/) | SIGNOFF FAIL, 28 passed, `drc` failed | R14 |
-| 1.2 | not released | release 1.1's routed database | `94aceb2` and `eco/scope_floor.patch` (`0bdf00f`) | not run: the ECO's routed database was built once, its finish stage and GDS were not | not run | R15 |
+| 1.2 | the commit that adds runs/ record R16 (named in the next README update) | release 1.1 (`4c9de7d`), its routed database | `94aceb2` and `eco/scope_floor.patch` | `make rev12` then `make signoff-rev12` in a clean checkout of `e526247`: SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row and `goals` on the row of nets_rerouted | SIGNOFF FAIL, 28 passed, `drc` and `goals` failed | R16 |
 
 The commit of 1.1 carries R14's record, its runs/signoff.csv, its rows of the
 runs table and the integration figures of its final database. Besides R11's
@@ -34,10 +34,17 @@ clock-latency` (scripts/clock_latency.tcl, scripts/views.mk).
 
 Release 1.2 is a functional ECO on the routed database of release 1.1 that
 adds the core register SCOPE_FLOOR at 0x020, a floor for the scope chosen
-when a request takes its entry (interface, section 7). Release 1.1's sources stay
-as they are: `make rev12-src` applies `eco/scope_floor.patch` to a copy under
-`build/rev12/src/`, and the revision is judged with
-`signoff/bajada_cm_rev12.toml`.
+when a request takes its entry (interface, section 7). Release 1.1's sources
+stay as they are: `make rev12` applies `eco/scope_floor.patch` to a copy under
+`build/rev12/src/`, synthesizes it with release 1.1's script, rectifies
+release 1.1's final database by `eco/scope_floor_eco.tcl` (160 cells added,
+78 removed, none moved), runs the judged repair round of
+`eco/rev12_round.tcl`, and writes the revision's database, netlist, SPEF and
+GDS to `build/rev12/`. It is judged with `signoff/bajada_cm_rev12.toml`,
+which includes the same locked limits and holds `[frozen]` against release
+1.1's final database. Release 1.2's commit adds R16's record, its
+runs/signoff.csv rows and documents to `e526247`, which built it, and
+changes nothing that the build reads.
 
 ## Targets and results
 
@@ -47,35 +54,37 @@ figures in runs/signoff.csv, its own steps and its final database (runs/
 record R14). Where R14's record gives a verdict without a figure, or omits
 an own step (it gives the power ratios alone), the run named in parentheses
 gives the figure on the same RTL and bench. The column of release 1.2 holds
-run R15's figures of the patched copy of commit `0bdf00f` (`signoff run
-signoff/bajada_cm_rev12.toml --only lock,design,bench,mutants,coverage`,
-and `gatesim` on the synthesized patched netlist). Its layout has not been
-built, so the rest of the column is empty.
+run R16: `make rev12` and `make signoff-rev12 SIGNOFF_ARGS=--record` in a
+clean checkout of commit `e526247` (figures in runs/signoff.csv under
+`bajada_cm_rev12`), its own steps, and its judged round.
 
-| target | limit | release 1.1 (run R14) | release 1.2 (run R15) |
+| target | limit | release 1.1 (run R14) | release 1.2 (run R16) |
 |---|---|---|---|
 | sustained requests per 1,000 cycles | at least 500 | 523.6 (`bench`, full-load workload) | 523.6 at floor 0; 509.2 at floor 1 and 485.1 at floor 2 (own figures, no bound) |
 | request to broadcast, uncontended | at most 6 cycles | 5 | 5 at floors 0 to 3 |
 | snoop to partial response | at most 5 cycles | 2 | 2 at floors 0 to 3 |
-| bench runs | 12 of 12 | `bench` and `gatesim` passed (R11: 12 of 12, and 24 of 24 on the synthesized and final netlists) | 12 of 12 on the patched RTL and 12 of 12 on its synthesized netlist; no ECO netlist yet |
-| line and branch coverage | at least 90% each | `coverage` passed (R11: 100% of 1,062 lines and of 455 branches) | 100% of 1,074 lines and of 464 branches |
-| mutants caught | 26 of 30 and 14 of 20 | `mutants` passed (R11: 29 of 30 and 20 of 20) | 29 of 30 and 20 of 20 (default draw); 20 to 26 of 30 on eight other draws (see open items) |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,834 | 55,629 (patched RTL, release 1.1's script) |
-| die area | at most 32,333 um2 | 32,332.6 um2 | not built |
-| scan chains | by domain, no synchronizer end | R11: 7 x 1,337 (`clk`) and 58 (`pclk`), shift passing on every chain (R13: scan shift passed) | not built |
-| setup and hold, SS, TT and FF, both modes | no negative slack | setup +22.1 ps at SS, hold +3.2 ps (+8.3 ps at SS and +3.2 ps at FF by the flow's report) | not built |
-| clock slew, port-register skew | at most 60 ps, 62.5 ps | `clocks` passed; the last ECO round met its targets of 55 ps clock slew at TT and 55 ps port skew | not built |
-| slew, capacitance and fanout | Liberty's limits | `electrical` passed; the last ECO round met 300 ps of data slew, ports included | not built |
-| routing, DRC and LVS | clean | no router marker, LVS clean; DRC 8 markers of M4.S.2 inside the `fakeram_256x64` abstract, open on a `tool:` row | not built |
-| global-route overflow | none | none | not built |
-| SLVT share of standard-cell area | at most 28% | R11: 4.41% (R13: passed) | not built |
-| idle and quarter-load power ratios | at most 15% and 40% | 8.0% and 36.6% of the workload's 30.10 mW | not built |
-| static IR drop at full-load power | at most 2.4% per rail | `ir` passed (R13, at the same 39.81 mW: 1.71% VDD, 2.06% VSS) | not built |
-| IR drop at 1.25 times full-load power | at most 3% per rail | IR-MARGIN PASS (R11: 2.24% VDD, 2.60% VSS) | not built |
-| `clk` spread and mean at SS | at most 120 ps and 480 ps | 133.3 ps and 537.7 ps (475.3 to 608.6 ps), both missed | not built |
-| hold cells | at most 1,000 | 2,098, missed | not built |
-| power at idle, quarter and full load | reported | 10.70, 16.06 and 27.93 mW at TT, 9.20 mW of it the SRAMs' estimate; sign-off 39.81 mW | not built |
-| hand-off views | `make check-views` | CHECK-VIEWS PASS | not built |
+| bench runs | 12 of 12 | `bench` and `gatesim` passed (R11: 12 of 12, and 24 of 24 on the synthesized and final netlists) | `bench` and `gatesim` passed: 12 of 12 on the patched RTL, its synthesized netlist and the ECO netlist |
+| line and branch coverage | at least 90% each | `coverage` passed (R11: 100% of 1,062 lines and of 455 branches) | 100% and 100% |
+| mutants caught | 26 of 30 and 14 of 20 | `mutants` passed (R11: 29 of 30 and 20 of 20) | 29 of 30 and 20 of 20 (default draw), 27 to 30 of 30 on seeds 1 to 8 |
+| equivalence of the final netlist | proved | `equiv` and `rtl` passed | `equiv` 6 of 6 against the patched RTL's netlist, `rtl` 6 of 6 |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 55,834 | 55,052 (patched RTL, release 1.1's script) |
+| die area | at most 32,333 um2 | 32,332.6 um2 | 32,332.6 um2 (release 1.1's outline, frozen) |
+| ECO cells added, removed, moved | at most 200, 78, 0 (own goals) | none | 170, 78, 0 (3 start cells sized in place) |
+| ECO nets rerouted | aim 649 (1% of the signal nets) | none | 982, missed (see open items) |
+| scan chains | by domain, no synchronizer end | R11: 7 x 1,337 (`clk`) and 58 (`pclk`), shift passing on every chain (R13: scan shift passed) | shift passing on every chain, 9,419 scan flops (the two new flops in `clk` chain 2) |
+| setup and hold, SS, TT and FF, both modes | no negative slack | setup +22.1 ps at SS, hold +3.2 ps (+8.3 ps at SS and +3.2 ps at FF by the flow's report) | setup +20.6 ps at SS, hold +6.0 ps at FF (+13.7 ps at SS, +11.0 ps at TT) |
+| clock slew, port-register skew | at most 60 ps, 62.5 ps | `clocks` passed; the last ECO round met its targets of 55 ps clock slew at TT and 55 ps port skew | 54.7 ps at TT, 42.7 ps at SS |
+| slew, capacitance and fanout | Liberty's limits | `electrical` passed; the last ECO round met 300 ps of data slew, ports included | `electrical` passed; 294.3 ps of data slew at SS |
+| routing, DRC and LVS | clean | no router marker, LVS clean; DRC 8 markers of M4.S.2 inside the `fakeram_256x64` abstract, open on a `tool:` row | the same |
+| frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | none | `frozen` 7 of 7 (78 removed cells and the 2 new clock sinks excepted) |
+| SLVT share of standard-cell area | at most 28% | R11: 4.41% (R13: passed) | 5.05% |
+| idle and quarter-load power ratios | at most 15% and 40% | 8.0% and 36.6% of the workload's 30.10 mW | 8.0% and 36.6% of 30.11 mW |
+| static IR drop at full-load power | at most 2.4% per rail | `ir` passed (R13, at the same 39.81 mW: 1.71% VDD, 2.06% VSS) | 2.05% at 39.82 mW |
+| IR drop at 1.25 times full-load power | at most 3% per rail | IR-MARGIN PASS (R11: 2.24% VDD, 2.60% VSS) | IR-MARGIN PASS: 2.14% VDD, 2.56% VSS |
+| `clk` spread and mean at SS | at most 120 ps and 480 ps | 133.3 ps and 537.7 ps (475.3 to 608.6 ps), both missed | skew 133.5 ps (the tree is release 1.1's), missed |
+| hold cells | at most 1,000 | 2,098, missed | 2,102 HB cells (2,099 in release 1.1's database by the same count), missed |
+| power at idle, quarter and full load | reported | 10.70, 16.06 and 27.93 mW at TT, 9.20 mW of it the SRAMs' estimate; sign-off 39.81 mW | 10.71, 16.07 and 27.94 mW at TT, 9.20 mW of it the SRAMs' estimate; sign-off 39.82 mW |
+| hand-off views | `make check-views` | CHECK-VIEWS PASS | CHECK-VIEWS PASS (`make rev12-views`, `make rev12-check-views`) |
 
 ## Use
 
@@ -91,7 +100,8 @@ models outside CI and also needs Debian's `rumur`.
 | `make check-cases`, `make assert-cases`, `make flow-check`, `make early` | the reference model's cases against `tests/cases/`, the bench case that must stop on the port assertion of the three-cycle write-data rule, synthesis through global placement failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts grt route final` | the flow, each stage saving its result in `build/flow/`; `final` runs the first ECO stage and up to three later rounds, each judged on its own routed result, and gives `final.odb`, `final.v`, `final.spef` and `final.gds` |
 | `make signoff` | every result from the sources to GDS, then the whole `signoff run` and the own steps beside it (`SIGNOFF_ARGS=--record` records the run); fails unless all pass |
-| `make rev12-src`, `make rev12-synth`, `make rev12-bench` | release 1.2: the patched copy, its synthesis by release 1.1's script, and its bench runs (the ECO on the routed database is in progress) |
+| `make rev12`, `make signoff-rev12` | release 1.2: the patched copy, its synthesis by release 1.1's script, the ECO on release 1.1's final database and its judged repair rounds, the revision's final database and GDS in `build/rev12/`; then the revision's whole `signoff run` and its own steps (`make rev12-src`, `rev12-synth`, `rev12-eco`, `rev12-rounds` and `rev12-bench` stop earlier) |
+| `make rev12-views`, `make rev12-check-views`, `make rev12-power`, `make rev12-ir-margin` | the revision's hand-off views in `build/rev12_views/` and their check, its power at three loads and its IR margin |
 | `make power`, `make ir-margin` | power at three loads at TT, and IR drop at 1.25 times full-load power against 3% |
 | `make power-ratio NETLIST=... ODB=... SPEF=...`, `make vt-share`, `make check-sources` | idle and quarter-load standard-cell power against full load, SLVT share of the final database, the IR feed points of the sign-off configuration against the floorplan |
 | `make views`, `make check-views` | the hand-off views in `build/views/` and their check (`make check-views-selftest` spoils copies) |
@@ -117,10 +127,13 @@ LVS, power and IR drop, and the hand-off views pass their check. The block
 is flat, so flat timing across a hierarchy has nothing to judge. Run R15
 built release 1.1's database again to R14's figures and read the
 gate-enable path of `u_predictor.u_bank_gate1` on it (+30.8 ps at SS,
-`scripts/gate_enable.tcl`). For release 1.2 the patch, the design review's
-rows F1 to F15, the message model with chip scope, and the patched bench
-with its floor run pass on the RTL and on the synthesized netlist, and CI
-runs the patched bench (`make rev12-bench`).
+`scripts/gate_enable.tcl`). For release 1.2 the patch, the design review's rows F1 to F15, the
+message model with chip scope, the patched bench with its floor run and the
+regression runs for mutant survivors, the ECO on release 1.1's final
+database with one judged repair round, and the revision's own steps (scan
+shift through every chain, the four-state reset simulation, SLVT share,
+power ratios, the M4 check outside the SRAM abstract) pass, and `equiv` and
+`rtl` prove the ECO netlist against the patched RTL (run R16).
 
 Open, each item with its best figure:
 
@@ -129,8 +142,9 @@ Open, each item with its best figure:
   of the kit's `fakeram_256x64` abstract, 24 nm apart against 40 nm, and
   none on a routed wire. `make check-macro-spacing` stands in and finds no
   marker in the die beyond the 140 inside the four instances of that SRAM.
-  Under signoff 1.6d the deck reads the same, so the release run reads
-  SIGNOFF FAIL on `drc` alone.
+  Under signoff 1.6d the deck reads the same, also when tried again on
+  release 1.1's GDS in R16 (`--only drc`, the same 8 markers), so a release
+  run reads SIGNOFF FAIL on `drc`.
 - Clock tree: `clk` at 475.3 to 608.6 ps at SS, mean 537.7 ps (R14), a
   spread of 133 ps against 120 ps and a mean against 480 ps. In R12 the
   latest registers lay behind two gates whose subtrees span the die, because
@@ -143,21 +157,26 @@ Open, each item with its best figure:
   per-layer values leave 45 ps between estimate and extraction on R11's
   routed database before the ECO rounds (15.5 ps on its final database).
   They change placement, and so every stage.
-- Release 1.2's layout: `eco/scope_floor_eco.tcl` copied the changed cones
-  into release 1.1's final database once (R15): 323 cells added against the
-  ceiling of 200, 218 removed, none moved, `frozen` 7 of 7, routed with no
-  marker, but 2,134 nets rerouted against the aim of 649 (1%). Its
-  extraction, judged rounds, finish stage and GDS, and so the revision's
-  sign-off run, views and power, were not reached (runs/ record R15).
+- Release 1.2's rerouted nets: 982 against the aim of 649 (1% of
+  the signal nets), listed in `signoff/pending`. The ECO and its round change
+  about 415 nets; the rest lose their wires because they hold a pin across a
+  gcell line within 4 um of a changed cell, against DRT-1231. Three attempts
+  gave 2,134 (R15), 1,252 (guard at 10 um) and 982 (4 um) (runs/
+  record R16).
 - DRT-1231: found (R15). A routing window that holds a net's wire on a pin
   shape, but not the pin's access point beyond a gcell line, stops the
   router, as at `u_write_buffer.hold_data3[85]/D` (access point 3 nm past
-  the line). `eco/pin_straddle.py` lists such pins (1,605 on release 1.1's
-  final database) for an ECO route to reroute; release 1.1's own rounds
-  are left as they are, and their retry still routes the whole block.
-- The bench meets the mutant bar on the default draw only: eight other
-  draws (`--seed 1` to `8`) caught 20 to 26 of 30 against 26, with the
-  survivors in logic that release 1.1 already had (runs/ record R15).
+  the line). The revision's ECO and round take such nets' wires off
+  beforehand (`eco/pin_straddle.py`); release 1.1's own rounds are left as
+  they are, and their retry still routes the whole block.
+- Release 1.1's bench meets the mutant bar on the default draw only (20 to
+  26 of 30 on seeds 1 to 8). The patched bench of release 1.2 adds regression
+  runs and checks for those survivors and catches 27 to 30 of 30 on every
+  draw; two survivors there have no test yet (a training update during the
+  predictor clear, and the APB finish seeing a core reset with the
+  acknowledge), and `python3 model/refmodel.py --check` in the patched copy
+  fails 3 of 17 on the three new generated case files, which
+  `tests/regress.py --check` covers instead.
 - One mutant survives: an entry's term of a group clock enable held at 1,
   which keeps one group's clock running and changes no output
   (specification, section 11.5).
@@ -169,6 +188,9 @@ Open, each item with its best figure:
   buffer-chain loops of `flow/clock_balance.tcl`, the cone walks of
   `scripts/hold_trace.tcl`, and the Liberty-reading head that
   `scripts/clock_power.tcl` shares with the view scripts. Revision 1.2
-  adds two: the fill and routing tail of `eco/scope_floor_eco.tcl` and the
-  judge loop of `eco/rev12_rounds.sh`, which repeat release 1.1's
-  `flow/eco.tcl` and `flow/eco_rounds.sh`, left unchanged for release 1.1.
+  adds the fill and routing tail of `eco/scope_floor_eco.tcl` and the judge
+  loop of `eco/rev12_rounds.sh`, which repeat release 1.1's `flow/eco.tcl`
+  and `flow/eco_rounds.sh` (left unchanged for release 1.1), the head of
+  `eco/rev12_round.tcl` (from `flow/eco2.tcl`), the straddle and fill tail
+  that `eco/rev12_round.tcl` shares with `eco/scope_floor_eco.tcl`, and the
+  two neighbour-mean loops inside `eco/scope_floor_eco.tcl`.
