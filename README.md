@@ -25,7 +25,7 @@ off, so no release in the following table is signed off.
 |---|---|---|---|---|---|---|
 | 1.0 | `f2bcac4` | `b4a2aac` | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (R11); SIGNOFF FAIL, 25 passed, on a rebuild of the same flow on a second machine | SIGNOFF FAIL, 28 passed, `drc` failed | R11 |
 | 1.1 | `4c9de7d` | `56d3101` (flow of `3caa36b`) | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row (run of record, 8/12 threads); SIGNOFF OPEN, 28 passed, on a second build at 6/10 threads; `git diff 56d3101 4c9de7d` touches only documents and records (README.md, doc/integration.rst, runs/) | SIGNOFF FAIL, 28 passed, `drc` failed | R14 |
-| 1.2 | the commit that adds runs/ record R16 (named in the next README update) | release 1.1 (`4c9de7d`), its routed database | `94aceb2` and `eco/scope_floor.patch` | `make rev12` then `make signoff-rev12` in a clean checkout of `e526247`: SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row and `goals` on the row of nets_rerouted | SIGNOFF FAIL, 28 passed, `drc` and `goals` failed | R16 |
+| 1.2 | `301f792` | release 1.1 (`4c9de7d`), its routed database | `94aceb2` and `eco/scope_floor.patch` | `make rev12` then `make signoff-rev12` in a clean checkout of `e526247`: SIGNOFF OPEN, 27 passed, `drc` open on its `tool:` row and `goals` on the row of nets_rerouted | SIGNOFF FAIL, 28 passed, `drc` and `goals` failed | R16 |
 
 The commit of 1.1 carries R14's record, its runs/signoff.csv, its rows of the
 runs table and the integration figures of its final database. Besides R11's
@@ -42,9 +42,9 @@ release 1.1's final database by `eco/scope_floor_eco.tcl` (160 cells added,
 `eco/rev12_round.tcl`, and writes the revision's database, netlist, SPEF and
 GDS to `build/rev12/`. It is judged with `signoff/bajada_cm_rev12.toml`,
 which includes the same locked limits and holds `[frozen]` against release
-1.1's final database. Release 1.2's commit adds R16's record, its
-runs/signoff.csv rows and documents to `e526247`, which built it, and
-changes nothing that the build reads.
+1.1's final database. `git diff e526247 301f792`
+touches only documents and records (README.md, doc/integration.rst, runs/),
+and R16 built `e526247`.
 
 ## Targets and results
 
