@@ -192,11 +192,20 @@ module cm_tracker #(
     end
   end
 
-  // The register terms are summed apart, so the response adds only the
-  // retry count at bit 4
+  // The register terms are summed apart, and so is each of the eight sums
+  // with the next retry count at bit 4, so the response's retry count only
+  // selects one of them and no adder follows its decode
   wire [8:0] backoff_fixed  = {1'b0, backoff_base} + {3'd0, slice_number, 2'd0};
-  wire [2:0] retries_next   = (crsp_retries == 3'd7) ? 3'd7 : crsp_retries + 3'd1;
-  wire [8:0] backoff_cycles = backoff_fixed + {2'd0, retries_next, 4'd0};
+  reg  [4:0] backoff_high [0:7];
+  integer    k;
+
+  always @(*) begin
+    for (k = 0; k < 8; k = k + 1) begin
+      backoff_high[k] = backoff_fixed[8:4] + ((k == 7) ? 5'd7 : k[4:0] + 5'd1);
+    end
+  end
+
+  wire [8:0] backoff_cycles = {backoff_high[crsp_retries], backoff_fixed[3:0]};
 
   // --------------------------------------------------------------------------
   // Entries

@@ -181,6 +181,11 @@ module cm_tracker_entry #(
                              (scope == SCOPE_CHIP)  ? window_chip  :
                                                       window_system;
 
+  // Both window counts are formed from registers alone, so the combined
+  // response only selects between them and no subtraction follows its decode
+  wire [8:0] window_count      = {1'b0, window_cycles};
+  wire [8:0] window_count_less = {1'b0, window_cycles} - {8'd0, window_cycles != 8'd0};
+
   // A discarded writeback ends its data phase when the send engine picks it
   wire data_end = send_done | (write_pick & discard);
 
@@ -248,7 +253,7 @@ module cm_tracker_entry #(
     // A window opened by a response counts the response cycle as its first
     if (enter_window) begin
       state_next = WINDOW;
-      count_next = {1'b0, window_cycles} - {8'd0, window_from_response & (window_cycles != 8'd0)};
+      count_next = window_from_response ? window_count_less : window_count;
     end
   end
 
