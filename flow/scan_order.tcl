@@ -33,6 +33,60 @@ proc idle_buffers {} {
     return $idle
 }
 
+# Clock drivers from the root down to a leaf net
+proc tree_path {key} {
+    set path {}
+    set net [$::block findNet $key]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        set path [linsert $path 0 [$driver getName]]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return $path
+}
+
+proc tree_walk {keys arrivals} {
+    set paths [dict create]
+    set latest [dict create]
+    foreach key $keys {
+        set path [tree_path $key]
+        dict set paths $key $path
+        foreach node $path {
+            if {![dict exists $latest $node] || [dict get $latest $node] < [dict get $arrivals $key]} {
+                dict set latest $node [dict get $arrivals $key]
+            }
+        }
+    }
+    set sort_keys {}
+    foreach key $keys {
+        set sort_key {}
+        foreach node [dict get $paths $key] { lappend sort_key [format %012.3f [expr {1.0e6 - [dict get $latest $node]}]] $node }
+        lappend sort_keys [list [join $sort_key " "] $key]
+    }
+    return [lmap item [lsort -index 0 $sort_keys] { lindex $item 1 }]
+}
+
+proc chain_length {} {
+    set total 0
+    foreach inst [$::block getInsts] {
+        set si [$inst findITerm SI]
+        if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+        foreach iterm [[$si getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [$inst getLocation] x1 y1
+            lassign [[$iterm getInst] getLocation] x2 y2
+            incr total [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        }
+    }
+    return [micron $total]
+}
+
+set length_before [chain_length]
 set old_chains [load_chains $build/scan_chains.txt]
 set report [open $build/scan_chains_ordered.txt w]
 puts $report "# scan chains of bajada_cm after the clock tree: chain, position from scan_in, instance"
@@ -49,7 +103,9 @@ dict for {chain positions} $old_chains {
     set units {}
     for {set index 0} {$index < [llength $flops]} {incr index} {
         set inst [lindex $flops $index]
-        if {[regexp {_sync[./\\]+stage1} [$inst getName]]} {
+        set next [lindex $flops [expr {$index + 1}]]
+        if {[regexp {^(.*_sync[./\\]+)stage1(.*)$} [$inst getName] - prefix suffix]
+            && $next ne "" && [$next getName] eq "${prefix}stage2$suffix"} {
             lappend units [list [lindex $flops [expr {$index + 1}]] [list $inst [lindex $flops [expr {$index + 1}]]]]
             incr index
         } else {
@@ -69,18 +125,20 @@ dict for {chain positions} $old_chains {
         if {![dict exists $groups $key]} { lappend order $key }
         dict lappend groups $key $unit
     }
-    # The latest leaf net comes first, and within a leaf net the latest
-    # clock, so that no shift step goes from an early flop to a later one.
-    # A step between leaf nets still carries the derate of both branches
-    # below their common point, but no skew against it.
-    set leaf_arrivals {}
+    # Leaf nets in a walk of the tree, the latest subtree first at every
+    # branch, and within a leaf net the latest clock first. Sibling leaves
+    # sit close together, so the chain stays short, and a step between them
+    # carries the derate only below their common point.
+    set leaf_arrivals [dict create]
     foreach key $order {
-        set first [lindex [dict get $groups $key] 0 0]
-        set arrival [get_property [get_pins [$first getName]/CLK] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} { set arrival 0.0 }
-        lappend leaf_arrivals [list $arrival $key]
+        set latest 0.0
+        foreach unit [dict get $groups $key] {
+            set arrival [get_property [get_pins [[lindex $unit 0] getName]/CLK] arrival_max_rise]
+            if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} { set latest $arrival }
+        }
+        dict set leaf_arrivals $key $latest
     }
-    set order [lmap item [lsort -real -decreasing -index 0 $leaf_arrivals] { lindex $item 1 }]
+    set order [tree_walk $order $leaf_arrivals]
     set ordered {}
     foreach key $order {
         set timed {}
@@ -143,4 +201,5 @@ for {set idle [idle_buffers]} {[llength $idle]} {set idle [idle_buffers]} {
         incr removed
     }
 }
-puts "scan order: leaf-net crossings $crossings_before before, $crossings_after after, $removed idle buffers removed"
+puts [format "scan order: leaf-net crossings %d before, %d after, %d idle buffers removed, flop-to-flop length %.0f um before, %.0f um after" \
+    $crossings_before $crossings_after $removed $length_before [chain_length]]
