@@ -58,7 +58,11 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     incr flop_count
     set name [$inst getName]
-    if {[regexp {u_(apb|core)_sync[./\\]+stage1} $name]} continue
+    # Synthesis can merge a stage that carries a constant with an equal
+    # register elsewhere, and a first stage left without its second is an
+    # ordinary flop
+    if {[regexp {^(.*u_(?:apb|core)_sync[./\\]+)stage1(.*)$} $name - prefix suffix]
+        && [$block findInst ${prefix}stage2$suffix] ne "NULL"} continue
     set domain [clock_port [$inst findITerm CLK]]
     if {![dict exists $units $domain]} { error "scan flop $name on clock $domain" }
     set members [list $inst]
