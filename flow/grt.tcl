@@ -55,6 +55,26 @@ global_connect
 global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# Nets that repair changed are estimated from placement until they are
+# routed, and in run R17 the rerouted result read 230 ps worse than the
+# repair's own figure. Setup is repaired again on the rerouted wires,
+# at most twice, while it still misses its margin.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set rerouted_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    puts [format "reroute %d: setup %.1f ps at the slow corner" $pass $rerouted_setup]
+    if {$rerouted_setup >= 0} break
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -max_passes 20 -repair_tns 100
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+        puts "hold repair stopped: $message"
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
+
 write_db $build/grt.odb
 
 # ----------------------------------------------------------------------------
