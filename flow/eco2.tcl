@@ -41,14 +41,13 @@ global_route -start_incremental
 source $scripts/eco_input_buffers.tcl
 source $scripts/eco_slew.tcl
 
-# Setup is repaired by sizing, threshold swaps and buffering. Each round
-# works to twice the margins that the routed result is judged by (10 ps of
-# setup, 3 ps of hold), since rerouting the changed nets moved setup by up
-# to 10 ps in run R11. Release 1.3's first ECO left nets of up to 270 um
-# with 230 ps of wire delay on its worst paths, which sizing alone cannot
-# mend, so new buffers are placed and routed with the changed cells.
+# Setup is repaired by sizing and threshold swaps alone. Each round works
+# to twice the margins that the routed result is judged by (10 ps of setup,
+# 3 ps of hold), since rerouting the changed nets moved setup by up to
+# 10 ps in run R11. With buffering as well, run R17's rounds did not
+# converge (round 2 read 129 ps worse than round 1).
 repair_timing -setup -setup_margin 20 -max_passes 10 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 source $scripts/eco_clock_leaves.tcl
 source $scripts/eco_port_clocks.tcl
