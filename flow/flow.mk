@@ -20,7 +20,7 @@ FLOW_DRT_END_ITER ?= 30
 
 # The later ECO rounds stop once their routed result meets its targets, or
 # after this many
-FLOW_ECO_ROUNDS ?= 4
+FLOW_ECO_ROUNDS ?= 6
 
 FLOW_SDC_FILE := constraints/bajada_cm.func.sdc
 FLOW_SDC       = $(if $(wildcard $(FLOW_SDC_FILE)),$(FLOW_SDC_FILE),$(BUILD)/interim.sdc)
