@@ -41,7 +41,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/fi
 report_clock_skew > $build/final_skew.txt
 
 # The last router's own report: detailed routing's, or an ECO round's
-set drc_report $build/[dict get {route drt_violations.rpt eco eco_violations.rpt eco2 eco2_violations.rpt} $::env(FLOW_FINISH_FROM)]
+set drc_report $build/[dict get {route drt_violations.rpt eco eco_violations.rpt eco2 eco2_violations.rpt close close_violations.rpt} $::env(FLOW_FINISH_FROM)]
 if {![file exists $drc_report]} { error "no router report $drc_report" }
 set text [read [set handle [open $drc_report]]][close $handle]
 set drc_count [regexp -all -line {^\s*violation type:} $text]

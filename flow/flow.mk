@@ -11,7 +11,7 @@ FLOW_SYNTH_VT ?= L R SL
 FLOW_CG_MIN   ?= 4
 FLOW_DENSITY  ?= 0.55
 FLOW_ROUTABILITY ?= 1
-FLOW_ECO      ?= 2
+FLOW_ECO      ?= 3
 
 # Detailed routing runs alone, at its own pinned thread count, and stops
 # after pass FLOW_DRT_END_ITER, counted from 0, or once it is clean
@@ -20,7 +20,7 @@ FLOW_DRT_END_ITER ?= 30
 
 # The later ECO rounds stop once their routed result meets its targets, or
 # after this many
-FLOW_ECO_ROUNDS ?= 6
+FLOW_ECO_ROUNDS ?= 4
 
 FLOW_SDC_FILE := constraints/bajada_cm.func.sdc
 FLOW_SDC       = $(if $(wildcard $(FLOW_SDC_FILE)),$(FLOW_SDC_FILE),$(BUILD)/interim.sdc)
@@ -36,7 +36,7 @@ FLOW_TIME    = /usr/bin/time -f '%e s, %M kB' -o
 FLOW_ENV     = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_ROUTABILITY=$(FLOW_ROUTABILITY) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(FLOW_TOP)
 FLOW_ROAD    = env $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts grt route eco eco2 final flow-check flow-check-selftest flow-clean
+.PHONY: synth floorplan place cts grt route eco eco2 close final flow-check flow-check-selftest flow-clean
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -46,6 +46,7 @@ grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
 eco2:      $(BUILD)/eco2.odb
+close:     $(BUILD)/close.odb
 final:     $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 
 $(BUILD):
@@ -112,10 +113,12 @@ $(eval $(call flow_stamp,extract,$(FLOW_SOURCES) flow/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco.tcl,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
 $(eval $(call flow_stamp,eco_extract,$(FLOW_SOURCES) flow/eco_extract.tcl))
 $(eval $(call flow_stamp,eco2,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco2.tcl $(FLOW_ECO_REPAIRS) flow/eco_extract.tcl flow/eco_judge.tcl flow/eco_rounds.sh,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) FLOW_ECO_ROUNDS=$(FLOW_ECO_ROUNDS)))
+$(eval $(call flow_stamp,close,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco_close.tcl flow/eco_close.txt flow/eco_common.tcl flow/eco_route.tcl flow/pin_straddle.py,FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)))
 $(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
 
-# FLOW_ECO counts the ECO rounds ahead of the final database
-FLOW_FINISH_FROM = $(if $(filter 2,$(FLOW_ECO)),eco2,$(if $(filter 1,$(FLOW_ECO)),eco,route))
+# FLOW_ECO counts the ECO stages ahead of the final database: the first ECO,
+# the later rounds and the closing swaps
+FLOW_FINISH_FROM = $(if $(filter 3,$(FLOW_ECO)),close,$(if $(filter 2,$(FLOW_ECO)),eco2,$(if $(filter 1,$(FLOW_ECO)),eco,route)))
 
 # An OpenROAD stage: the log keeps the tool's messages, the console its errors
 define flow_road
@@ -191,6 +194,13 @@ $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/eco2.inputs
 	$(FLOW_TIME) $(BUILD)/eco2.time env $(FLOW_ENV) FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
 	  FLOW_ECO_ROUNDS=$(FLOW_ECO_ROUNDS) flow/eco_rounds.sh
 	@cat $(BUILD)/eco2_summary.txt
+
+# Listed swaps on the last round's routed database
+$(BUILD)/close.odb: $(BUILD)/eco2.odb $(BUILD)/close.inputs
+	$(FLOW_TIME) $(BUILD)/close.time env $(FLOW_ENV) FLOW_THREADS=$(FLOW_DRT_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_DRT_THREADS) -log $(BUILD)/close.log flow/eco_close.tcl > $(BUILD)/close.out 2>&1 \
+	  || { tail -n 5 $(BUILD)/close.out; false; }
+	@echo "close: $$(grep -c 'violation type' $(BUILD)/close_violations.rpt) router markers"
 
 $(BUILD)/final.odb: $(BUILD)/$(FLOW_FINISH_FROM).odb $(BUILD)/finish.inputs
 	FLOW_FINISH_FROM=$(FLOW_FINISH_FROM) $(call flow_road,finish)

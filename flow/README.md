@@ -46,8 +46,8 @@ The make variables below can be set on the command line.
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
 | `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stages, which run alone |
 | `FLOW_DRT_END_ITER` | 30 | last pass of the detailed router, counted from 0, in the route and ECO stages; the router stops earlier once clean |
-| `FLOW_ECO` | 2 | ECO stages ahead of the final database: 0 (the route), 1 (`eco`) or 2 (`eco2`, the judged rounds) |
-| `FLOW_ECO_ROUNDS` | 6 | most rounds of the `eco2` stage |
+| `FLOW_ECO` | 3 | ECO stages ahead of the final database: 0 (the route), 1 (`eco`), 2 (`eco2`, the judged rounds) or 3 (`close`, the swaps listed in `flow/eco_close.txt`) |
+| `FLOW_ECO_ROUNDS` | 4 | most rounds of the `eco2` stage |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
 The kit is read in place from `$FLOW_HOME/platforms/asap7` by `kit.tcl`.
@@ -384,7 +384,7 @@ and every port but the clock ports, clock slew at
 most 55 ps at TT (limit 60) and port registers within 55 ps of the mean
 (limit 62.5). A round repairs to twice the slack targets (setup margin
 20 ps, hold margin 6 ps). The rounds stop at the first result with no miss,
-or after `FLOW_ECO_ROUNDS` (6), and the last round's database becomes
+or after `FLOW_ECO_ROUNDS` (4), and the last round's database becomes
 `eco2.odb` either way; `eco2_summary.txt` gives the rounds run and the
 misses left, and `eco2_N_judge.txt` each round's figures. On run R11's final
 database the judge read hold +8.6 ps, data slew 305.2 ps and clock slew
