@@ -1379,9 +1379,14 @@ leaf-net crossings in the seven ``clk`` chains (section 6.5). At the tree
 stage every one of the 589 scan hold cells
 stood on a crossing between leaves of different parents, and none on a step
 within a leaf or between leaves of one parent. Release 1.3 takes each chain's
-leaf nets from the latest to the earliest, so that every crossing steps to an
-earlier or equal clock and only the derates remain. A lockup latch at the
-remaining crossings was not needed for the count below.
+leaf nets in a walk of the clock tree, the latest subtree first at every
+branch, and the flops of a leaf from the latest to the earliest. A crossing
+then mostly joins two leaves of one parent, whose common point is deep, and
+sibling leaves lie close together. An order of all leaf nets by arrival was
+tried first (run R17): it left 228 scan hold cells at the tree stage but
+lengthened the chains from 52.8 to 89.8 mm of flop-to-flop distance, where
+the walk leaves 92 cells and 75.3 mm on the same placement. A lockup latch at
+the remaining crossings was not needed for the count below.
 
 **Register paths and SRAM pins.** These keep release 1.1's causes, the skew
 within the balance window of 95 ps and the SRAMs' early clocks (section 9.5,
@@ -1406,6 +1411,14 @@ total                 2,098      1,627             1,140             about 1,600
 The register class grows because the port registers that now clock early
 launch their own paths earlier. The expected total stays above the target of
 1,000 cells.
+
+Release 1.3's run of record (R18) was built with the tree walk of the scan
+chains above and a tracker whose response decode no longer feeds an adder.
+Its tree stage held 1,345 hold cells (port inputs 497, scan 106, the rest
+742), and ``make hold-trace`` on its final database counts 1,896: port inputs
+811, register paths 576, scan paths 199 and SRAM pins 310. The register and
+SRAM classes came out above the expectation, mostly at the read and write
+buffers' data registers, whose port gates the tree stage moves early.
 
 **Tree cells.** The buffers of R14's final tree by kind are given in the
 following table, with the count expected from release 1.3, whose tree stage
@@ -1447,7 +1460,9 @@ are not used:
 
 The targets of section 9.5 (spread 120 ps, mean 480 ps) therefore stay
 missed in release 1.3, with a mean of about 540 ps and a spread of about
-130 ps expected from the unchanged builder and balance.
+130 ps expected from the unchanged builder and balance. R18's final tree
+holds 2,218 buffers (leaf 754, branch 503, balance pads 695, SRAM 10, repair
+194, splits by the later rounds 62) and 136 clock gates.
 
 10 Timing constraints
 =====================

@@ -1,4 +1,20 @@
 name,figure,value
+bajada_cm,bench_floor0_request_to_broadcast_cycles,5
+bajada_cm,bench_floor0_snoop_to_response_cycles,2
+bajada_cm,bench_floor1_end_ns,17106.9
+bajada_cm,bench_floor1_request_to_broadcast_cycles,5
+bajada_cm,bench_floor1_requests_per_kcycle,509.2
+bajada_cm,bench_floor1_snoop_to_response_cycles,2
+bajada_cm,bench_floor1_snoops_per_kcycle,250.2
+bajada_cm,bench_floor1_start_ns,13424.4
+bajada_cm,bench_floor2_end_ns,21639.4
+bajada_cm,bench_floor2_request_to_broadcast_cycles,5
+bajada_cm,bench_floor2_requests_per_kcycle,485.1
+bajada_cm,bench_floor2_snoop_to_response_cycles,2
+bajada_cm,bench_floor2_snoops_per_kcycle,250
+bajada_cm,bench_floor2_start_ns,17774.4
+bajada_cm,bench_floor3_request_to_broadcast_cycles,5
+bajada_cm,bench_floor3_snoop_to_response_cycles,2
 bajada_cm,bench_idle_end_ns,2937.5
 bajada_cm,bench_idle_requests_per_kcycle,0
 bajada_cm,bench_idle_snoops_per_kcycle,250
@@ -15,19 +31,19 @@ bajada_cm,bench_workload_end_ns,23411.9
 bajada_cm,bench_workload_requests_per_kcycle,523.6
 bajada_cm,bench_workload_snoops_per_kcycle,250.1
 bajada_cm,bench_workload_start_ns,13624.4
-bajada_cm,cell_area_um2,9194.92
+bajada_cm,cell_area_um2,9166.88
 bajada_cm,core_area_um2,30755.6
 bajada_cm,die_area_um2,32332.6
-bajada_cm,excepted_endpoints,9660
+bajada_cm,excepted_endpoints,9672
 bajada_cm,exceptions,10
-bajada_cm,hold_slack_ns,0.003221
+bajada_cm,hold_slack_ns,0.006186
 bajada_cm,max_delays_ns,1.25
 bajada_cm,period_ns,1.25
-bajada_cm,power_mw,39.8113
-bajada_cm,setup_slack_ns,0.022089
-bajada_cm,synth_cells,55834
-bajada_cm,timed_endpoints,41964
-bajada_cm,wire_length_um,1.05354e+06
+bajada_cm,power_mw,39.9301
+bajada_cm,setup_slack_ns,0.020916
+bajada_cm,synth_cells,55538
+bajada_cm,timed_endpoints,41972
+bajada_cm,wire_length_um,1.07079e+06
 bajada_cm_rev12,bench_floor0_request_to_broadcast_cycles,5
 bajada_cm_rev12,bench_floor0_snoop_to_response_cycles,2
 bajada_cm_rev12,bench_floor1_end_ns,17106.9
