@@ -877,11 +877,14 @@ following table. Run R17 is release 1.3's build in the run records.
        points and shorter chains, and a lockup latch would remove the need.
        The order by arrival lengthens the scan wire.
      - medium
-     - Not done in release 1.3. The chain order by arrival is kept, and the
-       longer chains are measured.
-     - R17: scan hold cells by ``make hold-trace``, shift-mode hold in
-       sign-off, ``make scan-shift``. Global-route wire length 1,251 mm
-       against 1,179 mm in R14.
+     - Done in release 1.3 (``2d02d68``): each chain takes its leaf nets
+       in a walk of the tree, latest subtree first. No lockup latch was
+       added.
+     - R17 (order by arrival): 228 scan hold cells at the tree stage,
+       89.8 mm of chain distance, 1,251 mm of global-route wire. R18 (tree
+       walk): 106 at the tree stage, 199 by ``make hold-trace`` on the final
+       database, 74.0 mm, 1,192.7 mm; shift-mode hold passes in sign-off
+       and ``make scan-shift`` passes.
    * - G7
      - Enable timing does not argue against copied gates. A copy fed from
        ``fb_rdat_valid`` keeps about 450 ps of its 590 ps budget, and

@@ -18,7 +18,19 @@ ports and protocol rules are defined in *Bajada-cm coherence master:
 specification* and *Bajada-cm coherence master: interface*, cited below as
 "specification" and "interface" with a section number.
 
-The layout handed off is release 1.1, the final database of run R14,
+Release 1.3 (run R18) is a new build of the folded sources on release 1.1's
+outline, pins, grid and macro places, and its LEF equals release 1.2's in
+outline and every pin (``make check-lef``). Its sign-off run ends with
+SIGNOFF OPEN on ``drc`` (the same ``tool:`` row) and on the goals of cell
+area (9,166.9 um2 against 9,000) and ``power_mw`` (39.93 mW against 38.8).
+Its setup slack at SS is +20.9 ps, its hold slack +6.2 ps at FF, and its
+power at TT 10.83, 16.14 and 28.03 mW at idle, quarter and full load
+(``make power``, 9.20 mW of each the SRAMs' fixed figures). Its views are
+built by ``make views`` from its final database and pass ``make
+check-views``. The sections below give release 1.1's and 1.2's figures
+where they name those runs.
+
+The layout handed off before it is release 1.1, the final database of run R14,
 built by ``make signoff`` from an empty build folder at commit 56d3101 from
 the RTL of commit 94aceb2 (release 1.0 was run R11, commit b4a2aac). Its whole sign-off run ends with SIGNOFF
 OPEN, with ``drc`` open on a row of ``signoff/pending`` whose reason starts

@@ -98,6 +98,15 @@ R17    folded revision 1.2,    ECO stage,      -242.2    -61,571   -14.3    0 (G
                                extracted
 R17    folded revision 1.2,    fourth later    -54.6     -1,100    -9.2     0 (GRT)     0        9,296 um2
        6954317                 round, final
+R18    folded, tracker         placement       -108.6    -707      not run  not read    not run  8,466 um2
+       restructured, c4a7de7
+R18    c4a7de7, flow 792745a   clock tree      11.3      0         -5.5     not read    not run  9,013 um2
+R18    c4a7de7, flow 792745a   global route    10.6      0         5.0      0 (GRT)     not run  9,098 um2
+R18    c4a7de7, flow 792745a   routed,         -9.1      -66       -8.2     0 (GRT)     0        not read
+                               extracted
+R18    c4a7de7, flow d66f944   fourth round    20.9      0         6.2      0 (GRT)     0        9,167 um2
+       (release 1.3)           and closing
+                               stage, final
 =====  ======================  ==============  ========  ========  ======== ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -141,6 +150,12 @@ checkout of 6954317 (the tree stage's changes of 891d4c0, the split rounds
 with buffering, the fitted global-route estimate). Its rounds did not meet
 their targets in four rounds, and no sign-off run was made on it (runs/
 record R17).
+
+R18 is release 1.3's run of record: ``make final`` in a clean checkout of
+792745a from an empty build folder, then the closing ECO stage of d66f944
+and ``make signoff`` on the same folder. Its sign-off run read SIGNOFF OPEN
+with drc on its tool: row and the cell-area and power goals on pending rows
+(runs/ record R18). Its last row is the sign-off run's slack.
 
 History from the README
 =======================
