@@ -394,6 +394,15 @@ their data slew at 303.0 ps while sign-off found the port
 `fb_wdat_data[21]` at 384.7 ps, and the judge of that commit reads 381.2
 ps there, a miss, on the same database.
 
+The closing stage (`make close`, `flow/eco_close.tcl`) applies the cell
+swaps listed in `flow/eco_close.txt` to `eco2.odb`, and places and routes
+them as a round does, with the same straddle guard. A round repairs in one
+session with both corners, where an input path's reference clock reads
+differently from the judge's session of one corner: in run R18 the fifth
+round read +20.9 ps of setup on the path that its judge read at +7.2 ps, and
+changed nothing. Each listed swap is checked beforehand in one session a
+corner, and `final.odb` is made from `close.odb` (`FLOW_ECO` 3).
+
 `finish.tcl` writes
 `final.odb`, `final.def`, `final.v` and `final_power.v` first, then
 extracts, writes `final.spef`, reads it at both corners and writes the
