@@ -39,9 +39,9 @@
       "+test=quarter",
       "+test=idle",
       "+test=latency,floor,intake",
-      "+test=collisions",
-      "+test=race",
-      "+test=credits",
+      "+test=collisions,hold_credits",
+      "+test=race,intake_snoop",
+      "+test=credits,slot_beat",
       "+test=resets,clear",
       "+test=apb",
       "+test=scope,tables",

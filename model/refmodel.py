@@ -55,7 +55,6 @@ MASTERS = {0: (0, 5), 1: (0, 2), 2: (1, 12), 3: (1, 14)}
 # within a run; decisions closer than MARGIN cycles to an estimate are
 # treated as unknown.
 ACCEPT_TO_CMD  = 6
-ENTRY_VALID    = 3
 RESEND_DELAY   = 3
 DONE_TO_RSP    = 2
 RDAT_PORT      = 1
@@ -299,6 +298,7 @@ class Request:
         self.release = None
         self.floor_epoch = 0
         self.alt = None
+        self.on_time = False
 
     def legal(self):
         return self.cmd <= WRITEBACK
@@ -366,6 +366,7 @@ class System:
         self.foreign = []
         self.protections = []
         self.port_last = -10
+        self.port_snoops = []
         self.trainings = []
         self.table = {}
         self.read_busy = 0
@@ -417,6 +418,7 @@ class System:
         self.commands = []
         self.holders = {}
         self.protections = []
+        self.port_snoops = []
         self.trainings = []
         self.table = {}
         self.floor_write = None
@@ -604,6 +606,7 @@ class System:
         self.base = nominal
         self.queue.pop(0)
         head.times[EV_ACCEPT] = t
+        head.on_time = t == nominal and not waiting
         head.seq = self.seq
         self.seq += 1
         head.state = "intake"
@@ -614,6 +617,7 @@ class System:
                 delay = WB_LATE
             head.wb_arrive = t + delay + 4
         self.take_entries(t)
+        self.transfer_snoops(head, t)
 
     # The intake is in order: a request with no free entry or slot holds
     # back every request behind it.
@@ -788,14 +792,15 @@ class System:
         for request in self.requests:
             if request.line != command.line or not request.legal():
                 continue
-            if request.state in ("queued", "intake", "cut"):
+            if request.state in ("queued", "cut"):
                 continue
-            start = request.taken + ENTRY_VALID
+
+            # A request meets snoops from its transfer on, in the intake as
+            # in its entry, and protects only after its reflection
             end = request.release
-            if abs(t - start) < MARGIN or (
-                    end is not None and abs(t - end) < MARGIN):
+            if end is not None and abs(t - end) < MARGIN:
                 unsure = True
-            if t < start or (end is not None and t > end):
+            if end is not None and t > end:
                 continue
             protected = False
             for begin, finish in request.protect:
@@ -809,9 +814,10 @@ class System:
                     CLAIM, WRITEBACK):
                 exposed.append(request)
 
-        # An entry loses its line only to a snoop that this master lets pass
+        # A request loses its line only to a snoop that this master lets pass
         for request in exposed:
-            if unsure:
+            if unsure or (not self.exact(request, command) and
+                          t - request.times[EV_ACCEPT] < MARGIN):
                 self.run.warn(f"lost line of tag {request.tag} is "
                               f"decided within {MARGIN} cycles")
             if answer != P_RETRY:
@@ -821,6 +827,43 @@ class System:
         if owner.first:
             owner.prsp = command.dut_prsp
         owner.first = False
+        self.port_snoops = [(when, other) for when, other in self.port_snoops
+                            if when > t - MARGIN] + [(t, command)]
+
+    # A request meets a snoop transferred in the cycle of its own transfer,
+    # and not one of the cycle before
+    def transfer_snoops(self, request, t):
+        if request.cmd not in (CLAIM, WRITEBACK):
+            return
+        for when, command in self.port_snoops:
+            if command.line != request.line or command.ctype not in \
+                    INVALIDATING or when <= t - MARGIN:
+                continue
+            exact = self.exact(request, command)
+            if when < t and exact:
+                continue
+            if not exact or command.dut_prsp == ANY:
+                self.run.warn(f"lost line of tag {request.tag} is "
+                              f"decided within {MARGIN} cycles")
+            if command.dut_prsp != P_RETRY:
+                request.lost = True
+
+    # A transfer and a snoop timed from one event of the bench, each two
+    # cycles or more after it, are as far apart on the bench as here, when
+    # neither had to wait. Any other pair is known only within MARGIN.
+    @staticmethod
+    def exact(request, command):
+        foreign = command.owner
+        if not isinstance(foreign, Foreign) or not request.on_time:
+            return False
+        if request.ref_request is None or \
+                foreign.ref_request is not request.ref_request or \
+                foreign.event != request.event:
+            return False
+        when = request.ref_request.times.get(request.event)
+        return (min(request.gap, foreign.gap) >= 2
+                and command.order == when + foreign.gap
+                and command.dut_time == command.order + SNOOP_DELAY)
 
     # Combined responses
 

@@ -155,6 +155,7 @@ module bajada_cm #(
   wire               alloc_wait_valid;
   wire [5:0]         alloc_wait;
   wire [3:0]         alloc_arrived;
+  wire               alloc_lost;
 
   wire               error_valid;
   wire [7:0]         error_tag;
@@ -182,6 +183,7 @@ module bajada_cm #(
   wire [5:0]         snoop_id;
   wire               snoop_retry;
   wire               snoop_own_lost;
+  wire               snoop_lose;
 
   wire               crsp_valid;
   wire [5:0]         crsp_id;
@@ -231,7 +233,6 @@ module bajada_cm #(
   wire [4:0]         write_lock_slot;
   wire               write_pick_discard;
   wire [5:0]         write_lock_id;
-  wire [3:0]         write_lock_arrived;
   wire               write_done_valid;
   wire [5:0]         write_done_id;
   wire               write_credit_overflow;
@@ -308,6 +309,7 @@ module bajada_cm #(
     .alloc_wait_valid   (alloc_wait_valid),
     .alloc_wait         (alloc_wait),
     .alloc_arrived      (alloc_arrived),
+    .alloc_lost         (alloc_lost),
     .error_valid        (error_valid),
     .error_tag          (error_tag),
     .stage1_valid       (stage1_valid),
@@ -324,7 +326,9 @@ module bajada_cm #(
     .request_slot       (request_slot),
     .hold_pending       (hold_pending),
     .drain_valid        (drain_valid),
-    .drain_beat         (drain_beat)
+    .drain_beat         (drain_beat),
+    .snoop_line         (snoop_line),
+    .snoop_lose         (snoop_lose)
   );
 
   // --------------------------------------------------------------------------
@@ -382,6 +386,7 @@ module bajada_cm #(
     .alloc_wait_valid   (alloc_wait_valid),
     .alloc_wait         (alloc_wait),
     .alloc_arrived      (alloc_arrived),
+    .alloc_lost         (alloc_lost),
     .request_line       (request_line),
     .request_tail       (request_tail),
     .entry_valid        (entry_valid),
@@ -407,6 +412,7 @@ module bajada_cm #(
     .snoop_id           (snoop_id),
     .snoop_retry        (snoop_retry),
     .snoop_own_lost     (snoop_own_lost),
+    .snoop_lose         (snoop_lose),
     .crsp_valid         (crsp_valid),
     .crsp_id            (crsp_id),
     .crsp_resp          (crsp_resp),
@@ -439,7 +445,6 @@ module bajada_cm #(
     .write_pick_discard (write_pick_discard),
     .write_lock_id      (write_lock_id),
     .write_lock_slot    (write_lock_slot),
-    .write_lock_arrived (write_lock_arrived),
     .write_done_valid   (write_done_valid),
     .write_done_id      (write_done_id),
     .error_valid        (error_valid),
@@ -479,7 +484,6 @@ module bajada_cm #(
     .fb_snp_type    (fb_snp_type),
     .fb_snp_id      (fb_snp_id),
     .fb_snp_own     (fb_snp_own),
-    .tracker_active ((entry_valid != {ENTRIES{1'b0}}) | request_valid | stage1_valid | stage2_valid),
     .snoop_line     (snoop_line),
     .snoop_compare  (snoop_compare),
     .snoop_own      (snoop_own),
@@ -539,7 +543,6 @@ module bajada_cm #(
     .write_pick_discard (write_pick_discard),
     .lock_id            (write_lock_id),
     .lock_slot          (write_lock_slot),
-    .lock_arrived       (write_lock_arrived),
     .done_valid         (write_done_valid),
     .done_id            (write_done_id),
     .credit_overflow    (write_credit_overflow),

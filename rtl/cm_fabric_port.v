@@ -32,7 +32,6 @@ module cm_fabric_port #(
   input  wire [5:0]         fb_snp_id,
   input  wire               fb_snp_own,
 
-  input  wire               tracker_active,
   output reg  [42:0]        snoop_line,
   output wire               snoop_compare,
   output reg                snoop_own,
@@ -171,35 +170,27 @@ module cm_fabric_port #(
 
   reg snoop_seen;
   reg snoop_ready_shown;
-  reg snoop_watch;
 
   always @(posedge clk) begin
     if (rst) begin
       fb_snp_ready      <= 1'b0;
       snoop_seen        <= 1'b0;
       snoop_ready_shown <= 1'b0;
-      snoop_watch       <= 1'b1;
     end else begin
       fb_snp_ready      <= 1'b1;
       snoop_seen        <= fb_snp_valid;
       snoop_ready_shown <= fb_snp_ready;
-      snoop_watch       <= tracker_active;
     end
   end
 
+  // The address is taken from every transfer, because a request that entered
+  // the intake in the same cycle is compared with it in the next
   always @(posedge clk) begin
     if (fb_snp_valid) begin
+      snoop_line <= fb_snp_addr;
       snoop_own  <= fb_snp_own;
       snoop_type <= fb_snp_type;
       snoop_id   <= fb_snp_id;
-    end
-  end
-
-  // With no entry valid or on its way the address is not needed, because
-  // every snoop then gets NULL from its valid and id alone
-  always @(posedge clk) begin
-    if (fb_snp_valid && snoop_watch) begin
-      snoop_line <= fb_snp_addr;
     end
   end
 

@@ -43,6 +43,7 @@ module cm_intake #(
   output wire               alloc_wait_valid,
   output wire [5:0]         alloc_wait,
   output wire [3:0]         alloc_arrived,
+  output wire               alloc_lost,
 
   output wire               error_valid,
   output wire [7:0]         error_tag,
@@ -62,11 +63,15 @@ module cm_intake #(
   output reg  [4:0]         request_slot,
   input  wire               hold_pending,
   input  wire               drain_valid,
-  input  wire [1:0]         drain_beat
+  input  wire [1:0]         drain_beat,
+
+  input  wire [42:0]        snoop_line,
+  input  wire               snoop_lose
 );
 
   localparam [2:0] CMD_READ      = 3'd0;
   localparam [2:0] CMD_READ_EXCL = 3'd1;
+  localparam [2:0] CMD_CLAIM     = 3'd2;
   localparam [2:0] CMD_WRITEBACK = 3'd4;
 
   localparam [1:0] SCOPE_GROUP  = 2'd0;
@@ -170,6 +175,7 @@ module cm_intake #(
   reg [2:0]         request_cmd;
   reg [7:0]         request_tag;
   reg [3:0]         request_arrived;
+  reg               request_lost;
 
   reg               stage1_legal;
   reg [42:0]        stage1_line;
@@ -181,6 +187,7 @@ module cm_intake #(
   reg               stage1_wait_valid;
   reg [5:0]         stage1_wait;
   reg [3:0]         stage1_arrived;
+  reg               stage1_lost;
 
   reg               stage2_legal;
   reg [42:0]        stage2_line;
@@ -193,6 +200,7 @@ module cm_intake #(
   reg [5:0]         stage2_wait;
   reg [5:0]         stage2_index;
   reg [3:0]         stage2_arrived;
+  reg               stage2_lost;
 
   wire              request_moves;
   wire              stage1_moves;
@@ -271,12 +279,33 @@ module cm_intake #(
   end
 
   // --------------------------------------------------------------------------
+  // Lines lost ahead of the entry
+  // --------------------------------------------------------------------------
+
+  // A CLAIM or WRITEBACK loses its line to a foreign invalidating snoop from
+  // its transfer on, as an entry does, and carries the flag into its entry
+  wire request_can_lose = (request_cmd == CMD_CLAIM) | request_writes;
+  wire stage1_can_lose  = (stage1_cmd == CMD_CLAIM) | (stage1_cmd == CMD_WRITEBACK);
+  wire stage2_can_lose  = (stage2_cmd == CMD_CLAIM) | (stage2_cmd == CMD_WRITEBACK);
+
+  wire request_loses = snoop_lose & request_valid & request_can_lose & (request_line == snoop_line);
+  wire stage1_loses  = snoop_lose & stage1_valid & stage1_can_lose & (stage1_line == snoop_line);
+  wire stage2_loses  = snoop_lose & stage2_valid & stage2_can_lose & (stage2_line == snoop_line);
+
+  wire request_lost_now = request_lost | request_loses;
+  wire stage1_lost_now  = stage1_lost | stage1_loses;
+  wire stage2_lost_now  = stage2_lost | stage2_loses;
+
+  // --------------------------------------------------------------------------
   // Writeback beats ahead of their entry
   // --------------------------------------------------------------------------
 
   // A beat of a writeback still in the intake is written into the slot chosen
-  // for it, and its arrival travels on with the request
-  wire request_beat = wdat_lookup & request_valid & request_writes & request_slot_valid &
+  // for it, and its arrival travels on with the request. A beat that comes in
+  // the cycle the slot is taken goes straight into that slot, because the
+  // ready register has already counted on the request moving on.
+  wire request_has_slot = request_slot_valid | slot_taken;
+  wire request_beat = wdat_lookup & request_valid & request_writes & request_has_slot &
                       (request_arrived != 4'hF) & (request_tag == wdat_tag);
   wire stage1_beat  = wdat_lookup & stage1_valid & stage1_legal & (stage1_cmd == CMD_WRITEBACK) &
                       (stage1_arrived != 4'hF) & (stage1_tag == wdat_tag);
@@ -284,10 +313,10 @@ module cm_intake #(
                       (stage2_arrived != 4'hF) & (stage2_tag == wdat_tag);
 
   assign wdat_hit  = request_beat | stage1_beat | stage2_beat;
-  assign wdat_slot = ({5{request_beat}} & request_slot) |
+  assign wdat_slot = ({5{request_beat}} & slot_now)     |
                      ({5{stage1_beat}}  & stage1_slot)  |
                      ({5{stage2_beat}}  & stage2_slot);
-  assign wdat_hold = wdat_lookup & request_valid & request_writes & !request_slot_valid &
+  assign wdat_hold = wdat_lookup & request_valid & request_writes & !request_has_slot &
                      (request_tag == wdat_tag);
 
   wire [3:0] beat_arrival = beat_bit(wdat_beat);
@@ -301,12 +330,15 @@ module cm_intake #(
     if (rst) begin
       request_slot_valid <= 1'b0;
       request_arrived    <= 4'd0;
+      request_lost       <= 1'b0;
     end else if (request_moves) begin
       request_slot_valid <= 1'b0;
       request_arrived    <= 4'd0;
+      request_lost       <= 1'b0;
     end else if (request_valid) begin
       request_slot_valid <= request_slot_valid | slot_taken;
       request_arrived    <= request_arrived_now;
+      request_lost       <= request_lost_now;
     end
   end
 
@@ -411,19 +443,23 @@ module cm_intake #(
       stage1_legal      <= 1'b0;
       stage1_wait_valid <= 1'b0;
       stage1_arrived    <= 4'd0;
+      stage1_lost       <= 1'b0;
     end else if (request_moves) begin
       stage1_valid      <= 1'b1;
       stage1_legal      <= request_legal;
       stage1_wait_valid <= request_legal & request_wait_valid;
       stage1_arrived    <= request_arrived_now;
+      stage1_lost       <= request_lost_now;
     end else if (stage1_moves) begin
       stage1_valid      <= 1'b0;
       stage1_legal      <= 1'b0;
       stage1_wait_valid <= 1'b0;
       stage1_arrived    <= 4'd0;
+      stage1_lost       <= 1'b0;
     end else if (stage1_valid) begin
       stage1_wait_valid <= stage1_waiting;
       stage1_arrived    <= stage1_arrived_now;
+      stage1_lost       <= stage1_lost_now;
     end
   end
 
@@ -450,12 +486,14 @@ module cm_intake #(
       stage2_entry      <= {ENTRIES{1'b0}};
       stage2_wait_valid <= 1'b0;
       stage2_arrived    <= 4'd0;
+      stage2_lost       <= 1'b0;
     end else if (stage1_valid | stage2_valid) begin
       stage2_valid      <= stage1_moves;
       stage2_legal      <= stage1_moves & stage1_legal;
       stage2_entry      <= choice_entry;
       stage2_wait_valid <= stage1_moves & stage1_waiting;
       stage2_arrived    <= stage1_moves ? stage1_arrived_now : 4'd0;
+      stage2_lost       <= stage1_moves & stage1_lost_now;
     end
   end
 
@@ -484,6 +522,7 @@ module cm_intake #(
   assign alloc_wait_valid = stage2_waiting;
   assign alloc_wait       = stage2_wait;
   assign alloc_arrived   = stage2_arrived_now;
+  assign alloc_lost      = stage2_lost_now;
 
   // The floor is read here and nowhere earlier, so a request that waited in
   // stage 1 across a floor write takes the new value. It folds into the

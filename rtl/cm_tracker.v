@@ -20,6 +20,7 @@ module cm_tracker #(
   input  wire                 alloc_wait_valid,
   input  wire [5:0]           alloc_wait,
   input  wire [3:0]           alloc_arrived,
+  input  wire                 alloc_lost,
 
   input  wire [42:0]          request_line,
   output wire [ENTRIES-1:0]   request_tail,
@@ -50,6 +51,7 @@ module cm_tracker #(
   input  wire [5:0]           snoop_id,
   output wire                 snoop_retry,
   output wire                 snoop_own_lost,
+  output wire                 snoop_lose,
 
   input  wire                 crsp_valid,
   input  wire [5:0]           crsp_id,
@@ -85,7 +87,6 @@ module cm_tracker #(
   output wire                 write_pick_discard,
   input  wire [5:0]           write_lock_id,
   output reg  [4:0]           write_lock_slot,
-  output reg  [3:0]           write_lock_arrived,
   input  wire                 write_done_valid,
   input  wire [5:0]           write_done_id,
 
@@ -232,6 +233,7 @@ module cm_tracker #(
         .alloc_wait_valid   (alloc_wait_valid),
         .alloc_wait         (alloc_wait),
         .alloc_arrived      (alloc_arrived),
+        .alloc_lost         (alloc_lost),
         .tail_clear         (tail_clear[e]),
         .release_all        (entry_release),
         .window_group       (window_group),
@@ -324,7 +326,6 @@ module cm_tracker #(
     wdat_slot          = 5'd0;
     write_lock_slot    = 5'd0;
     read_lock_arrived  = 4'd0;
-    write_lock_arrived = 4'd0;
     for (m = 0; m < ENTRIES; m = m + 1) begin
       command_line       = command_line       | ({43{command_select[m]}}    & line[m*43 +: 43]);
       command_type       = command_type       | ({3{command_select[m]}}     & cmd[m*3 +: 3]);
@@ -337,7 +338,6 @@ module cm_tracker #(
       wdat_slot          = wdat_slot          | ({5{wdat_match[m]}}         & slot[m*5 +: 5]);
       write_lock_slot    = write_lock_slot    | ({5{write_lock_select[m]}}  & slot[m*5 +: 5]);
       read_lock_arrived  = read_lock_arrived  | ({4{read_lock_select[m]}}   & arrived[m*4 +: 4]);
-      write_lock_arrived = write_lock_arrived | ({4{write_lock_select[m]}}  & arrived[m*4 +: 4]);
     end
   end
 
@@ -348,6 +348,9 @@ module cm_tracker #(
   assign request_tail   = request_match & tail;
   assign snoop_retry    = |snoop_retry_entry;
   assign snoop_own_lost = |(lost & entry_valid & decode(snoop_id));
+
+  // A snoop answered RETRY changes no copy, so it takes no line from the intake
+  assign snoop_lose     = snoop_invalidate & !snoop_retry;
 
   wire crsp_waiting = |(waiting_crsp & crsp_select);
   wire crsp_final   = (crsp_resp == CRSP_DONE) | (crsp_resp == CRSP_LOST);

@@ -20,6 +20,7 @@ module cm_tracker_entry #(
   input  wire               alloc_wait_valid,
   input  wire [5:0]         alloc_wait,
   input  wire [3:0]         alloc_arrived,
+  input  wire               alloc_lost,
   input  wire               tail_clear,
   input  wire [ENTRIES-1:0] release_all,
 
@@ -167,8 +168,10 @@ module cm_tracker_entry #(
   assign read_waiting   = is_read & !picked & (state == DATA) & arrived[0];
   assign read_arriving  = is_read & !picked & ((state == DATA) | crsp_done) & beat0_now;
 
-  // A writeback can be picked in the cycle its DONE is applied
-  assign write_eligible = is_writeback & !picked & (((state == DATA) & (!discard | all_arrived)) | crsp_done);
+  // A writeback is picked only once its four beats are in the buffer, from
+  // the cycle its DONE is applied. The slice may have spent the credits of a
+  // late line on the hold, so the engine must never wait on a missing beat.
+  assign write_eligible = is_writeback & !picked & all_arrived & ((state == DATA) | crsp_done);
 
   // The completion must have been sent, so its tag is never lost
   assign release_now = (state == WINDOW) & (count[8:1] == 8'd0) & !completion_pending;
@@ -302,7 +305,7 @@ module cm_tracker_entry #(
       state              <= QUEUED;
       ready              <= !alloc_wait_valid;
       protect            <= 1'b0;
-      lost               <= 1'b0;
+      lost               <= alloc_lost;
       discard            <= 1'b0;
       picked             <= 1'b0;
       retries            <= 3'd0;

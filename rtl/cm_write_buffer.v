@@ -42,7 +42,6 @@ module cm_write_buffer #(
   input  wire               write_pick_discard,
   output reg  [5:0]         lock_id,
   input  wire [4:0]         lock_slot,
-  input  wire [3:0]         lock_arrived,
 
   output wire               done_valid,
   output wire [5:0]         done_id,
@@ -218,8 +217,9 @@ module cm_write_buffer #(
   // Send engine
   // --------------------------------------------------------------------------
 
-  // The slot and arrivals of the locked line are read from its entry by
-  // lock_id, which keeps the entry muxes off the pick path
+  // The slot of the locked line is read from its entry by lock_id, which
+  // keeps the entry muxes off the pick path. A line is picked with all four
+  // beats in the buffer, so no beat is waited for.
   reg       lock_valid;
   reg [1:0] lock_beat;
 
@@ -228,7 +228,7 @@ module cm_write_buffer #(
   wire macro_busy = (wdat_lookup & (wdat_beat[0] == lock_beat[0])) |
                     (drain_valid & (drain_beat[0] == lock_beat[0]));
 
-  assign issue = lock_valid & credit_held & lock_arrived[lock_beat] & !macro_busy;
+  assign issue = lock_valid & credit_held & !macro_busy;
 
   wire lock_frees = !lock_valid | (issue & (lock_beat == 2'd3));
 

@@ -15,9 +15,14 @@ import refmodel as model                                      # noqa: E402
 from refmodel import (ANY, CHIP, CLAIM, ENTRIES, EV_ACCEPT,  # noqa: E402
                       EV_CMD_FIRST, EV_COMPLETE, EV_CRSP, FLAG_WB_LATE,
                       FLAG_WB_SHUFFLE, GROUP, INVALIDATING, KILL, LINE_SLOTS,
-                      READ, READ_EXCL, S_LOST, WRITEBACK)
+                      READ, READ_EXCL, S_LOST, SNOOP_DELAY, WRITEBACK)
 
 HOLD    = 160
+
+# Delays of a waiting writeback's beats after its transfer, around the one
+# (159) that brings its beat 0 to the port register in the cycle that it
+# takes the slot freed by the oldest writeback
+SLOT_BEAT_DELAYS = range(157, 162)
 
 # Bench flag of a read whose beat 0 must leave at the cut-through distance
 FLAG_CUT_THROUGH = 128
@@ -544,6 +549,129 @@ def floor_sweep(run):
 
 
 # ============================================================================
+# Write slots, the hold and lines lost ahead of the entry
+# ============================================================================
+
+
+# Thirty-two writebacks hold every write slot while fb_cmd_ready is low, and a
+# thirty-third waits in the port register with a claim behind it. Its beats
+# come the given delay after its transfer. The writeback must take the slot of
+# the oldest and move on with all its beats before the claim is transferred,
+# so it is sent first.
+def beat_at_slot_free(run, delay):
+    run.knob("cmd_ready", 0)
+    writes = [run.request(WRITEBACK, near_line(run, number),
+                          gap=1 if number else 0)
+              for number in range(LINE_SLOTS)]
+    run.wait_event(writes[-1].tag, EV_ACCEPT, 0)
+    run.knob("write_delay", delay)
+    waiting = run.request(WRITEBACK, near_line(run, 0), gap=1)
+    behind = run.request(CLAIM, near_line(run, 1), gap=1)
+    run.wait_event(waiting.tag, EV_ACCEPT, 1)
+    run.knob("write_delay", 3)
+    run.idle(80)
+    model.held(run, waiting)
+    run.knob("cmd_ready", 1)
+    run.wait_event(behind.tag, EV_CMD_FIRST, 0)
+    run.check("cmd", waiting)
+    run.wait(4)
+    model.completed(run, writes + [waiting, behind])
+    assert waiting.times[EV_CMD_FIRST] < behind.times[EV_CMD_FIRST]
+
+
+def beat_at_slot_free_sweep(run):
+    run.note("a writeback waiting for a write slot, its beat 0 in the cycle "
+             "the slot is taken, a claim behind it")
+    for delay in SLOT_BEAT_DELAYS:
+        beat_at_slot_free(run, delay)
+
+
+# The slice spends its 128 credits on the beats of writebacks 1 to 31 and of
+# a thirty-third that waits in the port register, whose beats go to the hold.
+# Writeback 0 gets its DONE first, and its beats follow it with no credit
+# left for them. Master 1 retries the others twice, so their DONE comes
+# about 380 cycles after their commands, and only their beats can bring the
+# credits back.
+def hold_spends_credits(run):
+    run.note("writebacks 1 to 31 and a thirty-third in the hold take every "
+             "credit, the beats of writeback 0 follow its DONE")
+    lines = [near_line(run, number) for number in range(LINE_SLOTS + 1)]
+    for line in lines[1:LINE_SLOTS]:
+        run.protect(1, line, 0, 250)
+    late = run.request(WRITEBACK, lines[0], flags=FLAG_WB_LATE)
+    writes = [run.request(WRITEBACK, line, gap=1)
+              for line in lines[1:LINE_SLOTS]]
+    waiting = run.request(WRITEBACK, lines[-1], gap=20)
+    run.idle(650)
+    run.check("cmp", late)
+    run.check("cmp", waiting)
+    model.completed(run, [late, waiting] + writes)
+    run.wait(4)
+    assert all(write.retries == 2 for write in writes)
+
+
+# A claim or writeback transferred with the tracker empty, and a foreign
+# invalidating snoop of its line transferred from the cycle before its
+# transfer to three cycles after it, both timed from the completion of the
+# request before. A snoop from the transfer on takes the line, in the intake
+# as in the entry, and one before it does not.
+def snoop_before_entry(run):
+    run.note("a claim and a writeback with the tracker empty, a foreign "
+             "invalidating snoop from the cycle before each transfer to "
+             "three cycles after it")
+    before = run.request(KILL, near_line(run, 0))
+    met = []
+    for cmd in (CLAIM, WRITEBACK):
+        for offset in range(-1, 4):
+            line = near_line(run, 3)
+            request = run.request(cmd, line, ref=before.tag,
+                                  event=EV_COMPLETE, gap=20)
+            run.foreign(1, INVALIDATING[len(met) % 3], line, ref=before.tag,
+                        event=EV_COMPLETE, gap=20 - SNOOP_DELAY + offset,
+                        hold=4)
+            met.append((request, offset))
+            before = request
+    run.wait(4)
+    for request, offset in met:
+        assert request.status == (S_LOST if offset >= 0 else model.OK)
+        if request.cmd == WRITEBACK:
+            run.expect_memory(request.line)
+
+
+# Every entry is taken by a claim while fb_cmd_ready is low, so one request
+# waits at the head of the intake and one in the port register. A foreign
+# invalidating snoop of each line comes 20 or 200 cycles after its transfer,
+# long before its entry is written.
+def snoop_at_intake_head(run):
+    run.note("a claim and a writeback waiting at the head of the intake and "
+             "in the port register, a foreign invalidating snoop of each "
+             "line 20 or 200 cycles after its transfer")
+    rounds = (((CLAIM, KILL, 20), (WRITEBACK, READ_EXCL, 200)),
+              ((WRITEBACK, CLAIM, 200), (CLAIM, READ_EXCL, 20)))
+    for waits in rounds:
+        cmds = [cmd for cmd, _, _ in waits]
+        run.knob("cmd_ready", 0)
+        claims = [run.request(CLAIM, near_line(run, number),
+                              gap=1 if number else 0)
+                  for number in range(ENTRIES)]
+        lost = []
+        for cmd, snoop, delay in waits:
+            line = near_line(run, 4)
+            request = run.request(cmd, line, gap=1)
+            run.foreign(1, snoop, line, ref=request.tag, event=EV_ACCEPT,
+                        gap=delay - SNOOP_DELAY, hold=4)
+            lost.append(request)
+        run.idle(260)
+        for request in lost:
+            run.check("ncmd", request)
+            model.held(run, request)
+        run.knob("cmd_ready", 1)
+        run.wait(4)
+        model.completed(run, claims + lost)
+        assert all(request.status == S_LOST for request in lost)
+        run.expect_memory(lost[cmds.index(WRITEBACK)].line)
+
+# ============================================================================
 # Runs
 # ============================================================================
 
@@ -607,8 +735,35 @@ def build_intake():
     return run
 
 
+def build_slot_beat():
+    run = model.Run("slot_beat", 120)
+    model.start(run)
+    beat_at_slot_free_sweep(run)
+    model.finish(run)
+    return run
+
+
+def build_hold_credits():
+    run = model.Run("hold_credits", 121)
+    model.start(run)
+    hold_spends_credits(run)
+    model.finish(run)
+    return run
+
+
+def build_intake_snoop():
+    run = model.Run("intake_snoop", 122)
+    model.start(run)
+    snoop_before_entry(run)
+    snoop_at_intake_head(run)
+    model.finish(run)
+    return run
+
+
 RUNS = {"regress": build_regress, "ages": build_ages, "tables": build_tables,
-        "clear": build_clear, "intake": build_intake}
+        "clear": build_clear, "intake": build_intake,
+        "slot_beat": build_slot_beat, "hold_credits": build_hold_credits,
+        "intake_snoop": build_intake_snoop}
 
 
 def render(run):
