@@ -51,6 +51,22 @@ proc centre {inst} {
 
 # A synchronizer's first stage shifts straight into its second stage, so it
 # never ends a chain and its output reaches no other flop.
+# Stages are paired by bit, because synthesis names each flop after its own
+# cell type (a stage with a constant input loses its reset)
+proc sync_key {name} {
+    if {![regexp {^(.*u_(?:apb|core)_sync[./\\]+)stage([12])(\\?\[\d+\\?\])?} $name - prefix stage bit]} {
+        return {}
+    }
+    list $prefix$bit $stage
+}
+
+set sync_stages [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set key [sync_key [$inst getName]]
+    if {$key ne {}} { dict set sync_stages [lindex $key 0] [lindex $key 1] $inst }
+}
+
 set units [dict create clk {} pclk {}]
 set paired {}
 set flop_count 0
@@ -58,17 +74,18 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     incr flop_count
     set name [$inst getName]
+    set key [sync_key $name]
     # Synthesis can merge a stage that carries a constant with an equal
     # register elsewhere, and a first stage left without its second is an
     # ordinary flop
-    if {[regexp {^(.*u_(?:apb|core)_sync[./\\]+)stage1(.*)$} $name - prefix suffix]
-        && [$block findInst ${prefix}stage2$suffix] ne "NULL"} continue
+    if {$key ne {} && [lindex $key 1] == 1
+        && [dict exists $sync_stages [lindex $key 0] 2]} continue
     set domain [clock_port [$inst findITerm CLK]]
     if {![dict exists $units $domain]} { error "scan flop $name on clock $domain" }
     set members [list $inst]
-    if {[regexp {^(.*u_(?:apb|core)_sync[./\\]+)stage2(.*)$} $name - prefix suffix]} {
-        set first [$block findInst ${prefix}stage1$suffix]
-        if {$first eq "NULL"} { error "no first stage beside $name" }
+    if {$key ne {} && [lindex $key 1] == 2} {
+        if {![dict exists $sync_stages [lindex $key 0] 1]} { error "no first stage beside $name" }
+        set first [dict get $sync_stages [lindex $key 0] 1]
         set members [list $first $inst]
         lappend paired [$first getName]
     }
