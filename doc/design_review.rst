@@ -448,8 +448,11 @@ sign-off mutant flow are listed in the following table.
      - A WRITEBACK waiting in the port register is the only request that
        can be without a slot. Its early beats are kept in a four-beat hold
        and written into its slot once taken, and the request moves on only
-       when the hold is empty (2.8). The four credits of a line are returned
-       when its slot is freed.
+       when the hold is empty (2.8). The master returns one credit for
+       each beat sent on ``fb_wdat`` and for each beat dropped, and the four
+       credits of a LOST WRITEBACK once its beats have been discarded. The
+       write engine picks only a line whose four beats have arrived, so the
+       credits that the hold spends never leave it waiting.
      - ``+test=credits`` with 32 write slots taken and one holder's beats
        late. Passes.
    * - T4
@@ -509,6 +512,48 @@ sign-off mutant flow are listed in the following table.
        documents give no read data for that error.
      - ``+test=resets,clear`` fails on a copy of the RTL with the first
        mutant and passes on the RTL. The second is not covered.
+   * - T9
+     - A WRITEBACK waiting in the port register for a write slot takes the
+       slot freed by a release in the cycle in which its beat 0 reaches the
+       write-data port register. The beat went to the hold, the hold stopped
+       the request, and the next request, transferred under the ready
+       loaded a cycle earlier, overwrote it. The WRITEBACK never completed.
+     - high
+     - A beat that arrives in the cycle in which the slot is taken is
+       written straight into that slot (2.8), so the request moves on as
+       the ready register assumed.
+     - ``slot_beat`` in ``+test=credits,slot_beat``, which fails on the
+       earlier RTL with the assertion ``!(request_held && ready_shown)``
+       of ``cm_intake``. Its beat delays sweep 157 to 161 cycles around
+       the one that meets the slot, because a beat can only be timed from
+       its own transfer.
+   * - T10
+     - The slice spends the credits of a late line on the beats of a
+       WRITEBACK that waits in the hold. The write engine picked the late
+       line at its DONE and waited for its beat 0, which no credit could
+       bring, so the write path hung.
+     - high
+     - The write engine picks only a line whose four beats have all
+       arrived (2.8). The workload's lifetimes and rate are unchanged.
+     - ``hold_credits`` in ``+test=collisions,hold_credits``, which ends
+       on the earlier RTL with 33 WRITEBACKs not completed and no credit
+       held. The fabric model's 64-cycle round trip stands in for the late
+       DONEs, made with two RETRYs of a protecting master.
+   * - T11
+     - A CLAIM or WRITEBACK met a foreign invalidating snoop answered NULL
+       while it was still in the intake, from its transfer to the write of
+       its entry, and later completed OK.
+     - high
+     - The snoop is compared with the request port register and intake
+       stages 1 and 2, the flag travels into the entry, and the snoop
+       address loads on every transfer (3.3, interface 5.3 and 9).
+     - ``intake_snoop`` in ``+test=race,intake_snoop``, with snoops one
+       cycle before to three cycles after the transfer into an empty
+       intake and 20 or 200 cycles after it at the head of a full intake.
+       It fails on the earlier RTL with 14 requests completing OK where
+       LOST is expected. The bench infers LOST from the combined response
+       and the completion, because it does not read the partial response
+       of an own reflection.
 
 5 Clock tree of release 1.1
 ===========================

@@ -280,7 +280,8 @@ reads directly.
 ----------------
 
 Each slice and fabric port is registered beside its pin, with no logic between
-the pin and the flop. The four valid pins that wake a region also reach its
+the pin and the flop, except ``fb_cmd_ready``, which steers the command and
+skid registers directly. The four valid pins that wake a region also reach its
 enable register through an OR gate, within the same budget (specification,
 sections 7.2 and 10.2). The outside delays that the block assumes are given in
 the following table (specification, section 10.2). Each applies to the inputs

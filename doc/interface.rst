@@ -191,7 +191,8 @@ code  ``fb_prsp_resp``     ``fb_crsp_resp``       ``sl_rsp_status``
 ------------
 
 A request is transferred on ``sl_req`` when ``sl_req_valid`` and
-``sl_req_ready`` are both 1. ``sl_req_ready`` is driven from a register and
+``sl_req_ready`` are both 1. The slice holds ``sl_req_valid`` and the
+request's fields until the transfer. ``sl_req_ready`` is driven from a register and
 is 0 while the intake cannot take another request. A request that finds no
 free entry, or no free line slot of the buffer that its command needs, waits
 at the head of the intake and takes the first one released, in the cycle
@@ -234,9 +235,9 @@ tag matches no WRITEBACK waiting for data is dropped, its credit is returned,
 and ``STATUS.WDAT_NO_ENTRY`` is set.
 
 The master grants the slice 128 write-data credits after its reset (section
-6.2), and returns the four credits of a line slot, one a cycle, once the slot
-is freed: one cycle after its entry is released, or after the four beats of a
-LOST WRITEBACK have been discarded.
+6.2), one a cycle. It returns one credit for each beat sent on ``fb_wdat`` and
+for each beat dropped, and the four credits of a LOST WRITEBACK once its beats
+have been discarded.
 
 4.4 Read data
 -------------
@@ -299,11 +300,13 @@ protection set by that reflection.
 5.3 Lost lines
 --------------
 
-A CLAIM or WRITEBACK entry has lost its line when a foreign snoop of an
-invalidating type (READ_EXCL, CLAIM or KILL) for its line arrives while the
-entry is valid and not protected, and this master does not answer that snoop
-with RETRY. The line is then owned by the other master, so the entry's
-command must not take effect. The flag stays set until the entry is released.
+A CLAIM or WRITEBACK has lost its line when a foreign snoop of an
+invalidating type (READ_EXCL, CLAIM or KILL) for its line is transferred on
+``fb_snp`` in the cycle of the request's transfer on ``sl_req`` or later,
+while the request waits in the intake or its entry is valid and not
+protected, and this master does not answer that snoop with RETRY. The line is
+then owned by the other master, so the request's command must not take
+effect. The flag stays set until the entry is released.
 
 Note that a foreign command retried by a third master still marks the entry,
 because the master sees no other master's response. Section 9 lists this.
@@ -515,7 +518,8 @@ The sticky bits of ``STATUS`` are set by hardware and cleared by writing 1:
 ===  ======================  ================================================
 bit  name                    set when
 ===  ======================  ================================================
-0    ILLEGAL_CMD             a request with an illegal command was accepted
+0    ILLEGAL_CMD             an illegal command reached the head of the
+                             intake (with its ERROR completion)
 1    SL_CREDIT_OVERFLOW      a credit on ``sl_rdat_credit`` found 128 held
 2    FB_CREDIT_OVERFLOW      a credit on ``fb_wdat_credit`` found 128 held
 3    WDAT_NO_ENTRY           a write beat matched no WRITEBACK
@@ -547,9 +551,11 @@ cycle as the request's intake stage        the waits being loaded at that edge
                                            included; the request does not wait
                                            on it
 snoop against a protected entry            RETRY
-snoop against a valid, unprotected entry   NULL; a CLAIM or WRITEBACK entry
-                                           records a lost line for an
-                                           invalidating snoop
+snoop against a request in the intake or  NULL; a CLAIM or WRITEBACK records
+a valid, unprotected entry                 a lost line for an invalidating
+                                           snoop transferred in the cycle of
+                                           its transfer or later, and carries
+                                           it into its entry
 reflection, then a foreign snoop of the    RETRY: the protection is seen in
 line in the next cycle                     the next cycle
 combined response and a data beat of one   both take effect; beats are written

@@ -136,8 +136,8 @@ chosen in cycle 2, the latest cycle from which its group's gate still opens for
 the write (section 7.3), so that each request holds its entry one cycle less
 than a choice in cycle 1 would.
 
-Every input port has a port register with no logic between the pin and the
-flop (section 10.2). ``sl_req_valid`` and the ``sl_req_ready`` register are
+Every input port except ``fb_cmd_ready`` has a port register with no logic
+between the pin and the flop (section 10.2). ``sl_req_valid`` and the ``sl_req_ready`` register are
 each copied into a flop at every edge, and a request enters the port register
 when both copies are 1.
 The request's address, command and tag registers load when ``sl_req_valid``
@@ -179,9 +179,9 @@ stays 0 until it moves on.
 
 In cycle 1 a request compares its line with every valid entry and with the
 requests in intake stages 1 and 2, and records in a wait pointer the youngest
-older request of its line. That is the request in stage 1, else the request
-in stage 2, else the entry that holds the tail of the line, each named by its
-entry number. The request is still given an entry, but it is not ready until
+older request of its line. That is the legal request in stage 1, else the
+legal request in stage 2, else the entry that holds the tail of the line, each
+named by its entry number. The request is still given an entry, but it is not ready until
 the entry named by its pointer has been released. Requests to one line are
 released in the order in which they were taken, so waiting for the youngest
 older one waits for all of them, and the commands to one line leave in
@@ -362,6 +362,8 @@ window follows interface, section 5.6, and its first cycle is:
   (section 3.3).
 
 The window lasts the value of the window register of the entry's final scope.
+The count is loaded when the window starts, so a write to a window register
+changes only windows that start later.
 The entry is released in the last window cycle, but never before its
 completion has been chosen, so the ``sl_rsp`` register is loaded no later
 than the release edge. With the completion picker free, a window
@@ -393,7 +395,9 @@ receive beats before it has one, because the slice may spend the credits of a
 slot whose own beats are late. Up to four such beats are kept in a hold
 register. Once the slot is taken they are written into it, one a cycle in
 cycles with no beat at the port, and the request moves on only when the hold
-is empty. A beat that matches nothing is dropped and sets
+is empty. A beat that arrives in the cycle in which the slot is taken is
+written straight into that slot, because ``sl_req_ready`` was loaded in the
+cycle before on the assumption that the request moves on. A beat that matches nothing is dropped and sets
 ``STATUS.WDAT_NO_ENTRY``.
 
 A read beat from the fabric is registered at the port and written straight
@@ -410,9 +414,11 @@ Each buffer has one send engine, which sends one line at a time:
   whose beat 0 arrives before its DONE waits and is picked from the cycle
   after the DONE is applied. The engine reads each beat from the cycle after
   it has been written, in ascending order (interface, section 4.4).
-* The write engine picks the lowest-numbered WRITEBACK entry after DONE, from
-  the cycle in which the DONE is applied, and reads its beats in ascending
-  order, each once it has arrived.
+* The write engine picks the lowest-numbered WRITEBACK entry after DONE whose
+  four beats have all arrived, from the cycle in which the DONE is applied,
+  and reads its beats in ascending order. It never waits for a beat, because
+  the hold may have spent the credits that a late line needs, and only a
+  beat sent on ``fb_wdat`` returns one.
 * Each engine reads a beat only while it holds a credit of its output
   channel, and picks its next line in the cycle in which it reads the
   previous line's fourth beat.
@@ -427,8 +433,8 @@ sequencers of ``sl_wdat`` and ``fb_rdat`` are in the always-on region. Each
 sequencer waits after reset (section 6.4) and grants 128 credits one a cycle.
 The ``fb_rdat`` sequencer then returns one credit for each beat sent on
 ``sl_rdat`` and for each read beat dropped. The ``sl_wdat`` sequencer returns
-one credit for each write beat dropped, and the four credits of a line when
-its slot is freed.
+one credit for each beat sent on ``fb_wdat`` and for each beat dropped, and
+the four credits of a LOST WRITEBACK once its beats have been discarded.
 
 2.9 Completions
 ---------------
@@ -537,10 +543,16 @@ count and the slice number keep two masters from repeating in step.
 3.3 Lost lines
 --------------
 
-A CLAIM or WRITEBACK entry loses its line under the rule of interface, section
-5.3. The lost flag is set at the compare edge s+1 from the same compare that
-decides RETRY, so a foreign snoop that this master answers RETRY, from any of
-its entries, marks nothing. The flag stays set until release. The entry's own
+A CLAIM or WRITEBACK loses its line under the rule of interface, section 5.3,
+from its transfer on. The snoop's line is compared at the compare edge s+1
+with every valid entry, with the request port register and with intake stages
+1 and 2, the last being the entry written at that edge. A request in the
+intake carries its lost flag from stage to stage into its entry. The flag is
+set from the same compare that decides RETRY, so a foreign snoop that this
+master answers RETRY, from any of its entries, marks nothing. The snoop
+address register loads on every transfer, so a snoop in the cycle after a
+request enters an empty intake is compared too. The flag stays set until
+release. The entry's own
 reflection is then answered LOST, the fabric combines LOST, and the request
 completes with LOST and moves no data. A CLAIM that has lost its line would
 otherwise be told that it owns a line that another master has modified, and a
@@ -554,7 +566,8 @@ known limit of interface, section 9.
 A WRITEBACK whose combined response is LOST stays in DATA until all four of
 its beats have arrived from the slice (interface, section 4.2). Its send
 engine then picks it and drops the beats at once, the window starts and the
-completion LOST is sent. The four credits are returned when the slot is freed.
+completion LOST is sent. The four credits are returned once its beats have
+been discarded.
 
 3.4 Errors
 ----------
@@ -643,8 +656,9 @@ the cycle after the release. Its command is accepted at the end of cycle 6 at
 the earliest. The following table gives that time under the full-load mix of
 section 7.4 at group scope, with every port register and the waiting for the
 data buses counted. It assumes that every command gets DONE at its first
-broadcast, and that the fabric sends a line's read beats one a cycle from the
-cycle of its DONE.
+broadcast, and that the fabric sends each line's four read beats on
+consecutive cycles, from the cycle of its DONE or once the line before it has
+been sent, without interleaving lines.
 
 ============================================================  ======
 part                                                          cycles
@@ -1013,7 +1027,9 @@ idle           none                                           empty
 
 In both loaded runs the predictor is first trained on 128 lines, and the
 window's requests go to those lines at group scope, in the mix of 40% READ and
-READ_EXCL, 20% WRITEBACK and 40% CLAIM and KILL. Each window opens and
+READ_EXCL, 20% WRITEBACK and 40% CLAIM and KILL, repeated in the fixed order
+READ, READ_EXCL, WRITEBACK, CLAIM, READ, KILL, CLAIM, READ_EXCL, WRITEBACK,
+KILL. Each window opens and
 closes at a request's acceptance, or in the idle run at a fixed cycle, and the
 run prints its start, its end, and its rates of accepted requests and foreign
 snoops. The quarter-load run offers its requests at a fixed rate, taken from
@@ -1493,8 +1509,9 @@ scan, shift mode  both    40% of the period   10 - 4 - 0.035 = 5.965 ns
 ================  ======  ==================  ===============================
 
 Every slice and fabric port is registered beside its pin, with no logic
-between the pin and the flop or between the flop and the pin. The four valid
-pins that also wake a region reach its enable register through an OR gate
+between the pin and the flop or between the flop and the pin, except
+``fb_cmd_ready``, which steers the command and skid registers directly
+(section 2.1). The four valid pins that also wake a region reach its enable register through an OR gate
 (section 7.2), within the same budget. The 590 ps of a fabric path must carry
 the wire from the pin, the skew at the port register and its setup, and
 sign-off checks the budgets and the skew at the port registers.
@@ -1704,7 +1721,9 @@ run                    covers
 ``+test=collisions``   requests to one line in a row, two lines interleaved
                        with shuffled and late write data, a release in each
                        cycle of a colliding request's intake with windows of
-                       0 and 2
+                       0 and 2, then ``hold_credits``: the credits of a late
+                       line spent on a WRITEBACK in the hold, with every
+                       WRITEBACK completing
 ``+test=race``         write data held by fabric credits and late read data
                        with the line snooped, retry and SCOPE_TOO_SMALL
                        ending protection, two masters racing for one line,
@@ -1714,14 +1733,19 @@ run                    covers
                        entry, a lost WRITEBACK with late beats and its tag
                        reused, scope widening against an earlier command
                        and against a copy on the other chip, the known limit
-                       of section 3.3
+                       of section 3.3, then ``intake_snoop``: a CLAIM or
+                       WRITEBACK meeting a foreign invalidating snoop in the
+                       intake, from one cycle before its transfer to three
+                       after it and at the head of a full intake
 ``+test=credits``      back-pressure on ``fb_cmd_ready`` and on every credit
                        channel, read beats far apart, out of order and
                        interleaved, the first request after idle into a
                        sleeping group, 40 entries or 32 slots of either
                        buffer taken with requests waiting in the intake, a
                        WRITEBACK waiting for a slot while the slice holds a
-                       late line's credits, both orders of reset release
+                       late line's credits, both orders of reset release,
+                       then ``slot_beat``: a waiting WRITEBACK's beat 0 in
+                       the cycle it takes the slot, with a CLAIM behind it
 ``+test=resets``       each reset alone in mid-traffic, a request from the
                        first cycle after the core reset, a core reset and an
                        APB reset during an APB write

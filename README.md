@@ -51,13 +51,13 @@ own steps and the flow's reports); release 1.2 is run R16.
 
 | target | limit | release 1.2 (R16) | release 1.3 (R18) |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 500 | 523.6 (floor 1 509.2, floor 2 485.1) | 523.6 (floor 1 509.2, floor 2 485.1) |
+| sustained requests per 1,000 cycles | at least 500 | 523.6 (floor 1 509.2 and floor 2 485.1, every line homed on this chip) | 523.6 (floor 1 509.2 and floor 2 485.1, every line homed on this chip) |
 | request to broadcast, snoop to response | at most 6 and 5 cycles | 5 and 2 at floors 0 to 3 | 5 and 2 at floors 0 to 3 |
 | bench runs on RTL, synthesized and final netlists | 12 of 12 each | passed | `bench` 16 of 16, `gatesim` 24 of 24 |
 | line and branch coverage | at least 90% each | 100% and 100% | `coverage` passed |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `mutants` passed, one survivor (listed below) |
 | equivalence of the final netlist | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
-| synthesized cells | at most 144,000 | 55,052 | 55,538 |
+| synthesized cells | at most 96,000 | 55,052 | 55,538 |
 | die area, outline and pins | 32,333 um2, release 1.2's LEF | 32,332.6 um2 | 32,332.6 um2; `make check-lef`: outline and all 1,384 pins equal |
 | setup at SS, own target | at least +10 ps | +20.6 ps | +20.9 ps |
 | hold at SS, TT and FF, own target | at least +3 ps | +13.7, +11.0, +6.0 ps | +10.8, +10.5, +6.2 ps |
