@@ -40,6 +40,7 @@ include flow/flow.mk
 # Own netlist checks
 # ----------------------------------------------------------------------------
 
+include model/macros.mk
 include scripts/netlist_sim.mk
 include scripts/power.mk
 include scripts/assert_cases.mk

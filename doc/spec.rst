@@ -1144,7 +1144,10 @@ Inside each wrapper the kit macro is instance ``u_ram``. The macros have their
 pins on one edge and a typical timing view only (218 ps clock to output, 50 ps
 setup and hold), so sign-off derates them by 10% and timing figures that rest
 on them are estimates. The kit ships no simulation model of
-``fakeram7_64x256``, and the project supplies its own.
+``fakeram7_64x256``, and its model of ``fakeram_256x64`` ORs each write into
+the stored word, so a predictor bit once set never clears. The project
+supplies its own model of both for the reset, scan shift, power and assertion
+simulations.
 
 9 Floorplan
 ===========
@@ -1796,8 +1799,9 @@ script                    checks
 ``make reset-xcheck``     four-state simulation of the netlist (Icarus) from
                           unknown registers through the shortest resets; no
                           control output is unknown in cycles 300 to 399 after
-                          release, and each data output is known while its
-                          valid is high
+                          release, each data output is known while its valid
+                          is high, and every word of the four predictor banks
+                          is known after the clear
 ``make scan-shift``       chain file against the netlist (clock of each chain,
                           SI links, every scan flop on one chain), then a random
                           pattern shifted through every chain with the polarity
@@ -1809,7 +1813,8 @@ script                    checks
                           the floorplan's pads and M9 straps
 ``make power-ratio``      idle and quarter-load standard-cell power against full
                           load (section 7.4)
-``make vt-share``         SLVT share of the standard-cell area
+``make vt-share``         SLVT share of the standard cells by count, with their
+                          area share for information
 ``make assert-cases``     the bench case ``wdat_early``, whose slice sends the
                           write beats of its second WRITEBACK two cycles after
                           the transfer, must be stopped by ``wdat_first_beat``

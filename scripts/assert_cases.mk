@@ -8,9 +8,8 @@ ASSERT_JOBS  ?= 2
 # Case file of tests/cases and the label of the assertion that must stop it
 ASSERT_CASES ?= wdat_early:wdat_first_beat
 
-ASSERT_KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
-ASSERT_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ASSERT_BENCH       = $(ASSERT_BUILD)/obj/bench
+ASSERT_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ASSERT_BENCH = $(ASSERT_BUILD)/obj/bench
 
 .PHONY: assert-cases
 
@@ -19,11 +18,11 @@ ASSERT_BENCH       = $(ASSERT_BUILD)/obj/bench
 # ----------------------------------------------------------------------------
 
 $(ASSERT_BENCH): $(ASSERT_RTL) tb/bajada_cm_tb.sv $(wildcard tb/*.svh) scripts/power_cells.v \
-                 model/fakeram7_64x256.v scripts/assert_cases.mk
+                 $(MACRO_MODELS) scripts/assert_cases.mk
 	mkdir -p $(ASSERT_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -j $(ASSERT_JOBS) --top-module bajada_cm_tb -Itb --Mdir $(ASSERT_BUILD)/obj -o bench \
-	  scripts/power_cells.v $(ASSERT_KIT_VERILOG)/fakeram_256x64.v model/fakeram7_64x256.v \
+	  scripts/power_cells.v $(MACRO_MODELS) \
 	  $(ASSERT_RTL) tb/bajada_cm_tb.sv > $(ASSERT_BUILD)/build.log 2>&1 \
 	  || (tail -n 20 $(ASSERT_BUILD)/build.log; false)
 

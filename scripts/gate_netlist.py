@@ -10,9 +10,6 @@ KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "
 STDCELL = os.path.join(KIT, "verilog", "stdcell")
 CELL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS = ["L", "R", "SL"]
-REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FAKERAM_256X64 = os.path.join(KIT, "verilog", "fakeram_256x64.v")
-FAKERAM7_64X256 = os.path.join(REPO, "model", "fakeram7_64x256.v")
 
 
 class NetlistError(Exception):
@@ -23,8 +20,12 @@ def fail(message):
     raise NetlistError(message)
 
 
-def run_tool(command, log, timeout):
+# iverilog exits with its count of errors, which reads 0 at 256 errors, so a
+# tool's output file is removed first and must exist afterwards
+def run_tool(command, log, timeout, output=None):
     """None when the tool ran clean, else what went wrong."""
+    if output and os.path.exists(output):
+        os.remove(output)
     with open(log, "w") as out:
         try:
             result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
@@ -32,7 +33,11 @@ def run_tool(command, log, timeout):
             return f"timed out after {timeout} s"
         except FileNotFoundError:
             return f"{command[0]} not found"
-    return None if result.returncode == 0 else f"exit code {result.returncode}"
+    if result.returncode != 0:
+        return f"exit code {result.returncode}"
+    if output and not os.path.isfile(output):
+        return f"exit code 0 and no {os.path.basename(output)} written"
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -66,9 +71,12 @@ def delayed_outputs(text):
     return text
 
 
-def model_files(out_dir):
+def model_files(out_dir, macros):
     """Run-time copies of the kit's models in the R, L and SL flavours (flop
-    outputs delayed), and the two SRAM models."""
+    outputs delayed), then the SRAM models as given."""
+    missing = [path for path in macros if not os.path.isfile(path)]
+    if not macros or missing:
+        fail(f"SRAM models missing: {', '.join(missing) or 'none given'}")
     os.makedirs(out_dir, exist_ok=True)
     files = []
     for path in kit_cell_files():
@@ -99,16 +107,7 @@ def model_files(out_dir):
         for vt in FLAVOURS:
             out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
     files.append(copy)
-
-    # Icarus cannot parse the edge-sensitive full path in the kit's specify block
-    text = open(FAKERAM_256X64).read()
-    copy = os.path.join(out_dir, "fakeram_256x64.v")
-    with open(copy, "w") as out:
-        out.write("// Run-time copy of the kit's fakeram_256x64.v without its specify block\n")
-        out.write(re.sub(r"^\s*specify\b.*?endspecify\b", "", text, flags=re.S | re.M))
-    files.append(copy)
-    files.append(FAKERAM7_64X256)
-    return files
+    return files + list(macros)
 
 
 class Cell:

@@ -5,12 +5,12 @@
 NETSIM_BUILD  ?= build/netsim
 NETSIM_PYTHON ?= python3
 
-NETSIM_RESET = $(NETSIM_PYTHON) scripts/reset_xcheck.py
-NETSIM_SCAN  = $(NETSIM_PYTHON) scripts/scan_shift.py
+NETSIM_RESET = $(NETSIM_PYTHON) scripts/reset_xcheck.py --macros $(MACRO_MODELS)
+NETSIM_SCAN  = $(NETSIM_PYTHON) scripts/scan_shift.py --macros $(MACRO_MODELS)
 NETSIM_FAULT = $(NETSIM_PYTHON) scripts/netlist_fault.py
 
-NETSIM_RESET_DEPS = scripts/gate_netlist.py scripts/reset_xcheck.py scripts/tb_reset_x.v
-NETSIM_SCAN_DEPS  = scripts/gate_netlist.py scripts/scan_shift.py scripts/tb_scan_shift.v
+NETSIM_RESET_DEPS = scripts/gate_netlist.py scripts/reset_xcheck.py scripts/tb_reset_x.v $(MACRO_MODELS)
+NETSIM_SCAN_DEPS  = scripts/gate_netlist.py scripts/scan_shift.py scripts/tb_scan_shift.v $(MACRO_MODELS)
 
 .PHONY: reset-xcheck scan-shift netsim-selftest reset-xcheck-selftest scan-shift-selftest
 .PHONY: netsim-scan-good netsim-scan-short netsim-scan-si-skip netsim-scan-gate
@@ -48,17 +48,24 @@ endef
 
 netsim-selftest: reset-xcheck-selftest scan-shift-selftest
 
-# One region gate held closed through the reset
+# One region gate held closed through the reset, and a predictor model that
+# ORs each write into the word, as the kit's does
+NETSIM_OR_MODEL = $(NETSIM_SELF)/fakeram_256x64_or.v
+
 reset-xcheck-selftest: $(NETSIM_RESET_DEPS) scripts/netlist_fault.py
 	mkdir -p $(NETSIM_SELF)
 	$(NETSIM_FAULT) $(NETSIM_SYNTH) $(NETSIM_SELF)/gate_closed.v '$(NETSIM_GATE)' ENA --tie 0
 	$(call netsim_must_fail,$(NETSIM_RESET) --netlist $(NETSIM_SELF)/gate_closed.v \
 	  --out $(NETSIM_SELF)/reset_gate_closed,$(NETSIM_SELF)/reset_gate_closed,RESET-X)
+	sed 's/\(memory\[addr_in\] <= wd_in\);/\1 | memory[addr_in];/' model/fakeram_256x64.v > $(NETSIM_OR_MODEL)
+	$(call netsim_must_fail,$(NETSIM_PYTHON) scripts/reset_xcheck.py \
+	  --macros $(NETSIM_OR_MODEL) $(filter-out model/fakeram_256x64.v,$(MACRO_MODELS)) \
+	  --netlist $(NETSIM_SYNTH) --out $(NETSIM_SELF)/reset_model_or,$(NETSIM_SELF)/reset_model_or,RESET-X)
 
-$(NETSIM_SELF)/place.v: $(NETSIM_SYNTH) scripts/gate_netlist.py scripts/stitch_test_netlist.py
+$(NETSIM_SELF)/place.v: $(NETSIM_SYNTH) scripts/gate_netlist.py scripts/stitch_test_netlist.py $(MACRO_MODELS)
 	mkdir -p $(NETSIM_SELF)
 	$(NETSIM_PYTHON) scripts/stitch_test_netlist.py $< $@ $(NETSIM_SELF)/scan_chains.txt \
-	  --models $(NETSIM_SELF)/models
+	  --models $(NETSIM_SELF)/models --macros $(MACRO_MODELS)
 
 # The stitched copy must pass. Its faults are a chain file one flop short,
 # an SI pin that skips a flop, and a clock gate with its test enable tied

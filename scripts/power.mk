@@ -23,7 +23,6 @@ POWER_KIT_VERILOG  = $(FLOW_HOME)/platforms/asap7/verilog
 POWER_RUN_DIR      = $(POWER_BUILD)/power/$(basename $(notdir $(POWER_SOURCE)))
 POWER_NETLIST      = $(POWER_RUN_DIR)/netlist.v
 POWER_BENCH_FILES  = tb/bajada_cm_tb.sv $(wildcard tb/*.svh)
-POWER_MACRO_MODELS = $(POWER_KIT_VERILOG)/fakeram_256x64.v model/fakeram7_64x256.v
 POWER_ROAD         = openroad -no_init -no_splash -exit
 
 .PHONY: power-ratio vt-share vt-share-netlist power-netlist-check
@@ -64,13 +63,13 @@ $(POWER_BUILD)/cells/cells.v: scripts/power_cells.v scripts/power.mk
 # ----------------------------------------------------------------------------
 
 $(POWER_RUN_DIR)/obj/gate_bench: $(POWER_NETLIST) $(POWER_BUILD)/cells/cells.v $(POWER_BENCH_FILES) \
-                                 scripts/power_window.sv scripts/power_trace.vlt
+                                 $(MACRO_MODELS) scripts/power_window.sv scripts/power_trace.vlt
 	mkdir -p $(POWER_RUN_DIR)
 	/usr/bin/time -f '%e s, %M kB' -o $(POWER_RUN_DIR)/verilate.time \
 	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
 	  -j $(POWER_JOBS) --top-module power_window -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Itb --Mdir $(POWER_RUN_DIR)/obj -o gate_bench \
-	  scripts/power_trace.vlt $(POWER_NETLIST) $(POWER_BUILD)/cells/cells.v $(POWER_MACRO_MODELS) \
+	  scripts/power_trace.vlt $(POWER_NETLIST) $(POWER_BUILD)/cells/cells.v $(MACRO_MODELS) \
 	  tb/bajada_cm_tb.sv scripts/power_window.sv > $(POWER_RUN_DIR)/verilate.log 2>&1 \
 	  || (tail -n 20 $(POWER_RUN_DIR)/verilate.log; false)
 

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/place.v")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--out", default="build/netsim/scan_shift")
+    parser.add_argument("--macros", nargs="+", required=True, help="SRAM simulation models")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -86,7 +87,7 @@ def check(args, failures):
         failures.append(f"FAIL chain {chain} has no scan_in port")
         del chains[chain]
 
-    models = gate_netlist.model_files(os.path.join(args.out, "models"))
+    models = gate_netlist.model_files(os.path.join(args.out, "models"), args.macros)
     cells = gate_netlist.read_models(models)
     netlist = gate_netlist.Netlist(args.netlist)
     graph = gate_netlist.Graph(netlist, cells)
@@ -200,7 +201,7 @@ def check(args, failures):
                  f"-Ptb_scan_shift.SHIFTS={shifts}", f"-Ptb_scan_shift.PERIOD={SHIFT_PERIOD}",
                  f"-Ptb_scan_shift.PATTERN=\"{pattern_file}\"",
                  os.path.join(SCRIPTS, "tb_scan_shift.v"), args.netlist, *models],
-                compile_log, args.timeout)
+                compile_log, args.timeout, output=binary)
     if error:
         failures.append(f"FAIL iverilog {error}, see {compile_log}")
         return

@@ -34,9 +34,10 @@ def main():
     parser.add_argument("output")
     parser.add_argument("chains")
     parser.add_argument("--models", default="build/netsim/models")
+    parser.add_argument("--macros", nargs="+", required=True, help="SRAM simulation models")
     args = parser.parse_args()
 
-    cells = gate_netlist.read_models(gate_netlist.model_files(args.models))
+    cells = gate_netlist.read_models(gate_netlist.model_files(args.models, args.macros))
     netlist = gate_netlist.Netlist(args.netlist)
     graph = gate_netlist.Graph(netlist, cells)
 

@@ -192,7 +192,7 @@ module tb_reset_x;
       cycle = cycle + 1;
     end
 
-    // Register census, written by the script for this netlist
+    // Register and predictor word census, written by the script for this netlist
     `include "flop_census.vh"
 
     $display("DONE");

@@ -1,5 +1,5 @@
 # ============================================================================
-# vt_share.tcl    standard-cell area by threshold flavour
+# vt_share.tcl    standard cells by threshold flavour
 # ============================================================================
 
 source flow/kit.tcl
@@ -85,20 +85,22 @@ set fails {}
 if {[llength $unknown]} {
     lappend fails "[llength $unknown] cells of no known flavour, first [lindex $unknown 0]"
 }
-if {$total_cells == 0 || $total_area <= 0} {
+
+# The limit is on the count of cells. The area share is for information.
+if {$total_cells == 0} {
     lappend fails "no standard cells found"
     set share_pct 100.0
 } else {
-    set share_pct [expr {100.0 * $area(SL) / $total_area}]
+    set share_pct [expr {100.0 * $cells(SL) / $total_cells}]
 }
-puts [format "SLVT share of standard-cell area %.2f%%, limit %.2f%%" $share_pct $limit_pct]
 if {$share_pct > $limit_pct} {
-    lappend fails [format "SLVT share %.2f%% above %.2f%%" $share_pct $limit_pct]
+    lappend fails [format "SLVT share of cells %.2f%% above %.2f%%" $share_pct $limit_pct]
 }
 
 foreach line $fails { puts "FAIL $line" }
+set verdict [expr {[llength $fails] ? "FAIL" : "PASS"}]
+puts [format "SLVT-SHARE %s  %.2f%% of standard cells (%d of %d), limit %.2f%%" \
+          $verdict $share_pct $cells(SL) $total_cells $limit_pct]
 if {[llength $fails]} {
-    puts "SLVT-SHARE FAIL"
     exit 1
 }
-puts "SLVT-SHARE PASS"
