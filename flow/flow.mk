@@ -11,7 +11,7 @@ FLOW_SYNTH_VT ?= L R SL
 FLOW_CG_MIN   ?= 4
 FLOW_DENSITY  ?= 0.55
 FLOW_ROUTABILITY ?= 1
-FLOW_ECO      ?= 3
+FLOW_ECO      ?= 2
 
 # Detailed routing runs alone, at its own pinned thread count, and stops
 # after pass FLOW_DRT_END_ITER, counted from 0, or once it is clean

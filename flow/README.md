@@ -46,7 +46,7 @@ The make variables below can be set on the command line.
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
 | `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stages, which run alone |
 | `FLOW_DRT_END_ITER` | 30 | last pass of the detailed router, counted from 0, in the route and ECO stages; the router stops earlier once clean |
-| `FLOW_ECO` | 3 | ECO stages ahead of the final database: 0 (the route), 1 (`eco`), 2 (`eco2`, the judged rounds) or 3 (`close`, the swaps listed in `flow/eco_close.txt`) |
+| `FLOW_ECO` | 2 | ECO stages ahead of the final database: 0 (the route), 1 (`eco`), 2 (`eco2`, the judged rounds) or 3 (`close`, the swaps listed in `flow/eco_close.txt`) |
 | `FLOW_ECO_ROUNDS` | 4 | most rounds of the `eco2` stage |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
@@ -401,7 +401,13 @@ session with both corners, where an input path's reference clock reads
 differently from the judge's session of one corner: in run R18 the fifth
 round read +20.9 ps of setup on the path that its judge read at +7.2 ps, and
 changed nothing. Each listed swap is checked beforehand in one session a
-corner, and `final.odb` is made from `close.odb` (`FLOW_ECO` 3).
+corner, and `final.odb` is made from `close.odb` (`FLOW_ECO` 3). A swap
+finds its cell by a query in `flow/eco_close.txt` (`port-hold`: the one
+hold cell between a port and its input buffer) and checks the cell's
+current master, and the stage stops if either differs. The list holds
+release 1.3's swap, which ran by name at commit `d66f944` on R18's
+database. The stage is outside the default build (`FLOW_ECO` 2), because
+that swap belongs to R18's database alone.
 
 `finish.tcl` writes
 `final.odb`, `final.def`, `final.v` and `final_power.v` first, then
