@@ -18,41 +18,20 @@ ports and protocol rules are defined in *Bajada-cm coherence master:
 specification* and *Bajada-cm coherence master: interface*, cited below as
 "specification" and "interface" with a section number.
 
-Release 1.3 (run R18) is a new build of the folded sources on release 1.1's
-outline, pins, grid and macro places, and its LEF equals release 1.2's in
-outline and every pin (``make check-lef``). Its sign-off run ends with
-SIGNOFF OPEN on ``drc`` (the same ``tool:`` row) and on the goals of cell
-area (9,166.9 um2 against 9,000) and ``power_mw`` (39.93 mW against 38.8).
-Its setup slack at SS is +20.9 ps, its hold slack +6.2 ps at FF, and its
-power at TT 10.83, 16.14 and 28.03 mW at idle, quarter and full load
-(``make power``, 9.20 mW of each the SRAMs' fixed figures). Its views are
-built by ``make views`` from its final database and pass ``make
-check-views``. The sections below give release 1.1's and 1.2's figures
-where they name those runs.
-
-The layout handed off before it is release 1.1, the final database of run R14,
-built by ``make signoff`` from an empty build folder at commit 56d3101 from
-the RTL of commit 94aceb2 (release 1.0 was run R11, commit b4a2aac). Its whole sign-off run ends with SIGNOFF
-OPEN, with ``drc`` open on a row of ``signoff/pending`` whose reason starts
+The layout handed off is release 1.3, the final database of run R18 (commit
+``ab833c8``, flow ``d66f944``, RTL ``c4a7de7``). Its sign-off run ends with
+SIGNOFF OPEN on ``drc``, on a row of ``signoff/pending`` whose reason starts
 with ``tool:`` (markers inside the kit's ``fakeram_256x64`` abstract), and
-its release run, which allows nothing open, with SIGNOFF FAIL on ``drc``
-alone. The block is therefore not signed off. Only a line that reads
-SIGNOFF PASS signs the block off, and the miss is listed in the README and
-in ``signoff/pending``.
+on the goals of cell area (9,166.9 um2 against 9,000) and ``power_mw``
+(39.93 mW against 38.8). Its release run, which allows nothing open, ends
+with SIGNOFF FAIL on both. The block is therefore not signed off. Only a
+line that reads SIGNOFF PASS signs it off.
 
-Release 1.2 (run R16) is a functional ECO on release 1.1's final database
-that adds the register ``SCOPE_FLOOR`` (section 7.1). ``make rev12`` at
-release 1.2's commit builds it into ``build/rev12/`` from the patch
-``eco/scope_floor.patch``, with 170
-cells added, 78 removed and no release 1.1 cell moved, and it keeps release
-1.1's outline, pins, pin order and clock tree. Its sign-off run
-(``signoff/bajada_cm_rev12.toml``) ends with SIGNOFF OPEN on ``drc`` (the
-same ``tool:`` row) and on the revision's own goal of rerouted nets, and
-its release run with SIGNOFF FAIL on both. Its views are built by ``make
-rev12-views`` into ``build/rev12_views`` (section 10) and its power is
-given in section 5. From release 1.3 the revision is folded into the
-sources, and the ``rev12`` targets, the patch and its sign-off configuration
-are found only at release 1.2's own commit.
+The RTL of the current sources adds the mends of design review rows T9 to
+T11 (interface, sections 4.3, 5.3 and 9), which no layout carries yet. The
+figures below are release 1.3's, taken from R18's record. R18's database
+was not kept, so a figure that the record does not hold is marked as not
+recorded.
 
 A figure measured on a layout names its run. Rules, budgets, port counts, the
 outline and the bump pattern do not depend on the layout, and each cites the
@@ -108,10 +87,9 @@ The north pins west of it (``apb_paddr`` to ``apb_pslverr``) are spaced 1.344
 or 1.392 um apart, and those east of it (``apb_pwdata`` to ``test_mode``) 1.200
 or 1.248 um apart. The supply pins are the M9 straps of section 4.2.
 
-The final database of run R9 holds 610 pins on the west edge,
-669 on the east edge and 103 on the north edge, against
-610, 669 and 103 in the table. No later stage moves a pin, and the views of
-run R11 carry the same 1,382 pins (``make check-views``).
+No stage after the floorplan moves a pin. Release 1.3's LEF holds 1,384
+pins with 1,409 port shapes, each equal in place and shape to release 1.2's
+(``make check-lef`` on R18).
 
 4 Supply
 ========
@@ -173,17 +151,15 @@ bumps directly and has no level below it, so it takes the whole limit. None of
 the 3% is left for the top level.
 
 Sign-off measures the static drop at its full-load power figure, which was
-40.06 mW in run R11. ``make ir-margin`` scales the drop of each rail
-by 1.25 and holds it against 3%. The results of run R11 are given in the
-following table (run R9 gave the same percentages at 40.0 mW).
+39.93 mW in run R18. ``make ir-margin`` scales the drop of each rail by 1.25
+and holds it against 3%. The results of run R18 are given in the following
+table.
 
 =====  ======================  =====  =========================  =====
 rail   drop at full load       limit  drop at 1.25 times power   limit
 =====  ======================  =====  =========================  =====
-VDD    1.79%                   2.4%   2.24%                      3%
-       (12.5 mV)
-VSS    2.08%                   2.4%   2.60%                      3%
-       (14.6 mV)
+VDD    1.67%                   2.4%   2.09%                      3%
+VSS    2.30%                   2.4%   2.88%                      3%
 =====  ======================  =====  =========================  =====
 
 5 Power
@@ -197,31 +173,24 @@ Standard-cell power includes the clock tree, and glitches are not counted.
 Macro power is not measured. Each SRAM is given a fixed figure of 1.5 mW for a
 64x256 ``fakeram7_64x256`` and 0.8 mW for a 256x64 ``fakeram_256x64``
 (specification, section 8). The four of each give 9.2 mW in each window, and
-the macro share and the totals are therefore estimates. The power of run R14,
-the release 1.1 database, at the three loads is given in the following table
-(``make power``; release 1.0, run R11, gave 10.98, 16.26 and 28.18 mW).
+the macro share and the totals are therefore estimates. The power of run R18,
+the release 1.3 database, at the three loads is given in the following table
+(``make power``). The idle and quarter-load ratios of sign-off were 8.6% and
+36.9%.
 
 ============  =====================  ======================  ===================  =======================
 window        requests per           std-cell (mW)           macros (mW),         total (mW)
               1,000 cycles                                   estimate
 ============  =====================  ======================  ===================  =======================
-idle          0                      1.50                    9.2                  10.70
-quarter load  131.0                  6.86                    9.2                  16.06
-full load     523.6                  18.73                   9.2                  27.93
+idle          0                      1.63                    9.2                  10.83
+quarter load  131.0                  6.94                    9.2                  16.14
+full load     523.6                  18.83                   9.2                  28.03
 ============  =====================  ======================  ===================  =======================
 
-The power of release 1.2, run R16, from ``make rev12-power`` on the
-revision's final netlist, database and parasitics, is given in the
-following table. The floor register stays at 0 in these windows.
-
-============  =====================  ======================  ===================  =======================
-window        requests per           std-cell (mW)           macros (mW),         total (mW)
-              1,000 cycles                                   estimate
-============  =====================  ======================  ===================  =======================
-idle          0                      1.51                    9.2                  10.71
-quarter load  131.0                  6.87                    9.2                  16.07
-full load     523.6                  18.74                   9.2                  27.94
-============  =====================  ======================  ===================  =======================
+These windows were simulated with the kit's model of ``fakeram_256x64``,
+whose write ORs into the stored word. The project's own model, which
+replaces the word, is used from the current sources on, and no layout has
+been measured with it yet.
 
 The request rates are those of the window definitions (specification, section
 7.4). ``make power`` also prints the power of the SRAMs' Liberty views, which
@@ -255,22 +224,23 @@ them.
 
 The arrival of each clock at the register clock pins of the block, counted from
 its clock port, is given in the following table for top-level balancing. The
-figures are from the final database of run R14 with its extracted parasitics in
-the ``func`` mode, given by ``make clock-latency`` in one session for each
+figures are from the final database of run R18 with its extracted parasitics
+in the ``func`` mode, given by ``make clock-latency`` in one session for each
 corner. Each register's arrival is taken midway between its early and late
-paths, as the constraints take it, and the SRAM clock pins are left out.
-Release 1.0 (run R11) gave ``clk`` at 537, 631 and 748 ps at SS. The mean is the reference of the port budgets of section 6.3.
+paths, as the constraints take it, and the SRAM clock pins are left out. The
+mean is the reference of the port budgets of section 6.3, so a top level
+balances ``clk`` to 589.3 ps at SS, 433.5 ps at TT and 344.3 ps at FF.
 
 ========  ======  ======================  =======================  ======================
 clock     corner  min (ps)                mean (ps)                max (ps)
 ========  ======  ======================  =======================  ======================
-``clk``   SS      475                     538                      609
-``clk``   TT      350                     396                      451
-``clk``   FF      277                     316                      362
-``pclk``  SS      95                      134                      171
-``pclk``  TT      70                      99                       127
-``pclk``  FF      57                      80                       102
+``clk``   SS      517.5                   589.3                    693.3
+``clk``   TT      not recorded            433.5                    not recorded
+``clk``   FF      not recorded            344.3                    not recorded
 ========  ======  ======================  =======================  ======================
+
+R18's record holds no ``pclk`` arrival. Release 1.3's Liberty models carry
+it (below).
 
 The Liberty models of section 10 carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, which a top-level timer
@@ -356,8 +326,7 @@ every choice at system scope. The core reset returns it to 0, so software
 that keeps group scope off writes it again after every core reset, within
 the 256 cycles of the predictor clear, and reads it back after an APB reset
 (interface, sections 6.1 and 6.3). Entries written before a floor write
-keep their scope until they are released. The revision changes no pin,
-and its timing views and power are those of run R16 (sections 5 and 10).
+keep their scope until they are released. The register changes no pin.
 
 7.2 Credits after reset
 -----------------------
@@ -471,8 +440,7 @@ the shift mode takes both resets as held inactive while the chains shift.
 The order of each chain is written by the flow to ``scan_chains_ordered.txt``
 in its build folder. It is not one of the views of section 10.
 ``make scan-shift`` checks the final netlist against it and shifts a random
-pattern through every chain. On run R11 it gives SCAN-SHIFT PASS (8 chains,
-no bit wrong), as it did on run R9.
+pattern through every chain. On run R18 it gives SCAN-SHIFT PASS.
 
 10 Views
 ========
@@ -537,29 +505,8 @@ command                 action                                              resu
                         of the sign-off report
 ======================  ==================================================  ================================
 
-For release 1.2 (at its own commit), ``make rev12-views``, ``make rev12-check-views``, ``make
-rev12-power`` and ``make rev12-ir-margin`` run the same commands on
-``build/rev12/`` and write to ``build/rev12_views/`` and
-``build/rev12_loads/``. On the views of run R16 ``make rev12-check-views`` ends with CHECK-VIEWS
-PASS, and ``make rev12-ir-margin`` with IR-MARGIN PASS (2.14% on VDD and
-2.56% on VSS at 1.25 times the sign-off power).
-
-On the views of run R9, ``make check-views`` ended with CHECK-VIEWS FAIL: the
-models' arcs of ``fb_rdat_valid`` differed from the block's own timing by 25
-to 68 ps at every corner. Two causes were found. The models were written with
-the data ports' driving cells in place, and the timer puts a driver's
-load-dependent delay on the port's own net, so each input arc of the model
-held it and the parent added it again at the pin. The models are now written
-with each driver replaced by the transition that it gives at its port, and
-the comparison keeps every driver on both sides. The input buffer of
-``fb_rdat_valid`` also sat 85 um from its pin, so that port carried 22.5 fF
-of route, which a Liberty pin can only hold as one lumped capacitance. The
-second ECO round of run R10 moved that buffer beside its pin.
-
-On the views of run R11, the release database, ``make check-views`` ends with
-CHECK-VIEWS PASS, as it did on those of run R10. Every compared arc agrees
-within 10.1 ps (the largest, hold of ``sl_wdat_data[45]`` at SS, within its
-limit of 15.1 ps), and the ``fb_rdat_valid`` arcs within 1.6 ps.
+On the views of run R18, the release 1.3 database, ``make check-views``
+ends with CHECK-VIEWS PASS.
 
 Only the ports that it times are compared with the block, and the other arcs of
 the models are not. ``make check-views-selftest`` runs the check on spoilt
