@@ -107,6 +107,13 @@ R18    c4a7de7, flow 792745a   routed,         -9.1      -66       -8.2     0 (G
 R18    c4a7de7, flow d66f944   fourth round    20.9      0         6.2      0 (GRT)     0        9,167 um2
        (release 1.3)           and closing
                                stage, final
+R19    mends T9 to T11,        placement       -26.6     -126      not run  not read    not run  8,497 um2
+       29a8e20
+R19    29a8e20, flow 3ecf8b2   clock tree      6.4       0         -4.4     not read    not run  9,026 um2
+R19    29a8e20, flow 3ecf8b2   global route    10.0      0         5.0      0 (GRT)     not run  9,160 um2
+R19    29a8e20, flow 3ecf8b2   first later     not read  not read  not read 0 (GRT)     5,409    not read
+                               round, stopped                                           after 6
+                                                                                        passes
 =====  ======================  ==============  ========  ========  ======== ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -156,6 +163,11 @@ R18 is release 1.3's run of record: ``make final`` in a clean checkout of
 and ``make signoff`` on the same folder. Its sign-off run read SIGNOFF OPEN
 with drc on its tool: row and the cell-area and power goals on pending rows
 (runs/ record R18). Its last row is the sign-off run's slack.
+
+R19 is the first build of the mended RTL, from an empty build folder on a
+new machine. Its first later round left 5,409 markers after six passes of
+detailed routing and was stopped, so it has no final database or sign-off
+run (runs/ record R19).
 
 History from the README
 =======================

@@ -44,6 +44,20 @@ built once and is not shown to repeat. `git diff d66f944 ab833c8` touches
 only documents and records (doc/, runs/, signoff/pending), and
 the figures below come from R18 as recorded in `ab833c8`.
 
+The sources after release 1.3 mend three RTL faults (`29a8e20`, design
+review rows T9 to T11: a WRITEBACK overwritten in the port register, a hang
+of the write path once the hold has taken write credits, and a CLAIM or
+WRITEBACK that met a foreign invalidating snoop in the intake completing
+OK). Each has a bench case that fails on the earlier RTL (`slot_beat`,
+`hold_credits`, `intake_snoop`), and the bench, coverage and mutants pass
+with the same rate and latencies. No layout carries them yet: their first
+build, R19, stopped in its first later round, whose detailed routing left
+5,409 markers after six passes (runs/ record R19), so release 1.3 stays the
+hand-off and `make signoff` at this commit does not reach a final database
+in the rounds' time. The closing stage of release 1.3 now finds its cell by
+query and stays outside the default build (`FLOW_ECO` 2); its swap ran at
+`d66f944`.
+
 ## Targets and results
 
 Release 1.3 is run R18 (its sign-off run, figures in runs/signoff.csv, its
@@ -64,7 +78,7 @@ own steps and the flow's reports); release 1.2 is run R16.
 | data slew, own target | at most 300 ps (limit 320) | 294.3 ps | 289.5 ps |
 | clock slew at TT, port skew at SS | at most 55 ps each (limits 60, 62.5) | 54.7 and 42.7 ps | 50.8 and 44.5 ps |
 | routing, LVS, DRC | clean | 0 markers, LVS clean, DRC 8 markers inside the SRAM abstract | the same |
-| scan shift, reset simulation, SLVT share | pass, pass, at most 28% | pass, pass, 5.05% | SCAN-SHIFT PASS, RESET-X PASS, SLVT-SHARE PASS |
+| scan shift, reset simulation, SLVT share | pass, pass, at most 28% of cells | pass, pass, 5.05% of area | SCAN-SHIFT PASS, RESET-X PASS, SLVT-SHARE PASS on area (cell share not recorded) |
 | idle and quarter-load power ratios | at most 15% and 40% | 8.0% and 36.6% | 8.6% and 36.9% |
 | static IR drop, and at 1.25 times full load | 2.4% and 3% per rail | 2.05%; 2.14% and 2.56% | 1.67% VDD, 2.30% VSS; 2.09% and 2.88% |
 | views | `make check-views` | CHECK-VIEWS PASS | CHECK-VIEWS PASS |
@@ -87,7 +101,7 @@ models outside CI and also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command, also run by `.ci/run` side by side: `check-cases test assert-cases flow-check early check-floorplan check-floorplan-selftest reset-xcheck-synth` |
 | `make test` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
-| `make synth floorplan place cts grt route eco eco2 close final` | the flow, each stage saving its database in `build/flow/`; `eco2` runs up to four judged rounds, `close` the swaps of `flow/eco_close.txt` |
+| `make synth floorplan place cts grt route eco eco2 final` | the flow, each stage saving its database in `build/flow/`; `eco2` runs up to four judged rounds; `make close FLOW_ECO=3` adds the swaps of `flow/eco_close.txt` (release 1.3's) |
 | `make signoff` | every result from the sources to GDS, then `signoff run` and the own steps (`SIGNOFF_ARGS=--record` records the run); fails unless all pass |
 | `make power`, `make ir-margin`, `make clock-power` | power at three loads at TT, IR drop at 1.25 times full-load power, the clock network's power by part |
 | `make views`, `make check-views`, `make check-lef` | the hand-off views, their check, and the LEF against release 1.2's (each check has a `-selftest`) |
@@ -97,7 +111,7 @@ models outside CI and also needs Debian's `rumur`.
 ## Closed and open
 
 Closed: the specification, interface, integration notes and design review
-(rows C1 to C12, F1 to F15, G1 to G10), the two protocol models, the
+(rows C1 to C12, F1 to F15, G1 to G10, and T9 to T11 for the mended faults), the two protocol models, the
 reference model and its cases, the RTL at 40 entries with revision 1.2
 folded, the bench with twelve runs passing on the RTL and on the
 synthesized and final netlists, coverage, the constraints of both modes,
@@ -111,6 +125,32 @@ reset and scan simulations, SLVT share, power ratios, IR margin, views and
 the LEF comparison.
 
 Open, each with its best figure:
+
+- The mended RTL (`29a8e20`) has no layout. R19's first later round moved
+  256 input buffers beside their pins and rerouted 2,272 nets, and detailed
+  routing read 36,041 markers after its first pass and 5,409 after its
+  sixth. Trials narrowed the markers to the nets of the round's changed
+  cells at the die's west and east edges, not the macro-edge obstruction
+  nor the global router's layer adjustments. No mend of the flow has been
+  tried, and no sign-off, hold, tree, power or IR figure exists for the
+  mended RTL.
+- The project's own model of `fakeram_256x64` (write replaces the word) and
+  the SLVT check on the share of cells are in place, and neither has been
+  run on a layout. Release 1.3's power ratios (8.6%, 36.9%) were measured
+  with the kit's model, whose write ORs into the word, and its SLVT share
+  was judged on area.
+- The integration notes give release 1.3's figures from R18's record. R18's
+  database was not kept, so its `pclk` arrival and its `clk` minimum and
+  maximum at TT and FF are not recorded.
+- The bench case `slot_beat` times the waiting WRITEBACK's beats from its
+  own transfer and sweeps five delays (157 to 161 cycles) around the one
+  that meets the freed slot, so a write path whose timing moves by more
+  than about two cycles would let it pass without meeting the fault.
+  `hold_credits` and `intake_snoop` stand in for the issue's late DONEs
+  with RETRYs of a protecting master, because the bench's fabric returns
+  every combined response 64 cycles after its command, and the bench does
+  not read the partial response of an own reflection, so LOST is seen in
+  the combined response and the completion.
 
 - `drc`, on its `tool:` row of `signoff/pending`: the deck reads 8 markers
   of M4.S.2 at the pin edge of `u_pred_bank1`, between the kit's
@@ -138,7 +178,8 @@ Open, each with its best figure:
   database).
 - The later rounds repair in one session with both corners, where an input
   path reads up to 14 ps better than in the judge's session of one corner,
-  so R18's last path was closed by a listed swap (`make close`).
+  so R18's last path was closed by a listed swap (`make close`, by name at
+  `d66f944`). Its query form was tried on R19's first ECO database only.
 - One mutant survives on the default draw: an entry's term of a group clock
   enable held at 1 (specification, section 11.5). The APB finish that misses
   a core reset seen with the acknowledge, and review rows F5, F7 and T7,
@@ -152,4 +193,7 @@ Open, each with its best figure:
   `flow/eco_close.tcl`, the two buffer-chain loops of
   `flow/clock_balance.tcl`, the cone walks of `scripts/hold_trace.tcl`, and
   the Liberty-reading head that `scripts/clock_power.tcl` shares with the
-  view scripts.
+  view scripts. This change adds two: the three new run builders of
+  `tests/regress.py`, which follow the shape of the existing ones, and the
+  port list and memory loop that the two SRAM models share at their own
+  widths.
