@@ -102,6 +102,19 @@ and the nets with most markers (about 350 each) are port nets of the moved
 input buffers. The moved buffers and their delay cells stand in a column at
 the pins, and their wires leave the edge through the pin-access tracks.
 
+A fourth trial ran round 1 from the first ECO database with the input-buffer
+moves left out (``flow/eco_input_buffers.tcl`` emptied in a copy of the flow
+outside the project). It changed 209 cells and rerouted 1,676 nets, and
+detailed routing read::
+
+    iteration   0       1      2      3      4      5    6    7    8    9
+    markers     23,144  3,350  2,490  1,475  1,054  897  776  696  620  533
+
+It was stopped there, still at about 10% fewer markers a pass. The moves
+account for much of the first pass's markers, and the round's other
+changes (slew splits and sizing, clock leaves) still leave the route slow
+to converge.
+
 A rerun of the rounds with the global-route stage's layer adjustments (M2
 30%, M3 20%, M4 to M7 5%) set again before the incremental route read the
 same 36,041 and 8,260 markers, so the adjustments are not the cause either,
@@ -115,5 +128,6 @@ and its logs were not kept, so how many input buffers it moved is not known.
   mended RTL. Release 1.4 has no layout.
 * ``make hold-trace``, ``make tree-cells``, ``make clock-latency``, power
   and IR drop of R19.
-* The cause of the round's markers is narrowed to the moved input buffers
-  by the trials above, and no mend of the flow has been tried.
+* The cause of the round's markers is narrowed by the trials above to the
+  moved input buffers and, to a lesser degree, the round's other changes.
+  No mend of the flow has been committed or run through the rounds.

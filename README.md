@@ -131,9 +131,10 @@ Open, each with its best figure:
   routing read 36,041 markers after its first pass and 5,409 after its
   sixth. Trials narrowed the markers to the nets of the round's changed
   cells at the die's west and east edges, not the macro-edge obstruction
-  nor the global router's layer adjustments. No mend of the flow has been
-  tried, and no sign-off, hold, tree, power or IR figure exists for the
-  mended RTL.
+  nor the global router's layer adjustments. Without the input-buffer
+  moves the round read 23,144 markers after one pass and 533 after ten.
+  No mend of the flow has been committed, and no sign-off, hold, tree,
+  power or IR figure exists for the mended RTL.
 - The project's own model of `fakeram_256x64` (write replaces the word) and
   the SLVT check on the share of cells are in place, and neither has been
   run on a layout. Release 1.3's power ratios (8.6%, 36.9%) were measured
