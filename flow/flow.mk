@@ -103,7 +103,7 @@ FLOW_ECO_REPAIRS = flow/eco_common.tcl flow/eco_markers.tcl flow/eco_input_buffe
 
 $(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/kit.tcl,$(FLOW_SYNTH_ARGS) $(FLOW_RTL)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_SOURCES) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
-$(eval $(call flow_stamp,global_place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/global_place.tcl flow/scan_swap.tcl flow/region_gates.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_stamp,global_place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/global_place.tcl flow/scan_swap.tcl flow/region_gates.tcl flow/port_buffers.tcl flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/place.tcl))
 $(eval $(call flow_stamp,cts,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/cts.tcl flow/clock_balance.tcl flow/port_clock.tcl flow/scan_order.tcl))
 $(eval $(call flow_stamp,grt,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/grt.tcl flow/layer_rc.tcl))

@@ -24,6 +24,7 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_$primary_vt/H
 
 source [file dirname [info script]]/scan_swap.tcl
 source [file dirname [info script]]/region_gates.tcl
+source [file dirname [info script]]/port_buffers.tcl
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -41,7 +42,7 @@ set text [utl::teeStringEnd]
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/scan_stitch.tcl
-foreach inst $gates { $inst setPlacementStatus PLACED }
+foreach inst [concat $gates $port_buffers] { $inst setPlacementStatus PLACED }
 global_connect
 
 # Last overflow and congestion estimate of the placer

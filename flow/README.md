@@ -19,7 +19,7 @@ The stages and their results are listed in the table below.
 |---|---|---|---|
 | `synth` | Yosys | `synth.tcl` | `synth.v`, `synth_stat.txt` |
 | `floorplan` | OpenROAD | `floorplan.tcl`, `macros.tcl`, `pins.tcl`, `pdn.tcl` | `floorplan.odb`, `floorplan.txt`, `bumps.txt` |
-| (global placement) | OpenROAD | `global_place.tcl`, `scan_swap.tcl`, `region_gates.tcl`, `scan_stitch.tcl` | `global_place.odb`, `global_place_summary.txt`, `scan_chains.txt` |
+| (global placement) | OpenROAD | `global_place.tcl`, `scan_swap.tcl`, `region_gates.tcl`, `port_buffers.tcl`, `scan_stitch.tcl` | `global_place.odb`, `global_place_summary.txt`, `scan_chains.txt` |
 | `place` | OpenROAD, KLayout | `place.tcl`, `picture.py` | `place.odb`, `place_summary.txt`, `place.png` |
 | `cts` | OpenROAD | `cts.tcl`, `clock_balance.tcl`, `port_clock.tcl`, `scan_order.tcl` | `cts.odb`, `cts_summary.txt`, skew and latency reports |
 | `grt` | OpenROAD | `grt.tcl` | `grt.odb`, `grt_summary.txt`, congestion reports |
@@ -199,6 +199,11 @@ as written.
 Before global placement, the 14 region clock gates are placed in a cluster
 just inside the core below the `clk` pin, off the macros, and held there
 (`region_gates.tcl`). Detailed placement later only legalizes them.
+Each signal port's buffer is set in the same way just inside the core edge
+beside its pin (`port_buffers.tcl`), so that the wire between a port and its
+logic lies inside the block, where repair can buffer and size it. Left free,
+timing-driven placement left 329 of the 1,340 port buffers of run R19 40 um
+or more from their pins, with output slews up to 785 ps on the port nets.
 
 After global placement, `scan_stitch.tcl` stitches the chains by location.
 Each flop's clock is traced back through gates and buffers to its port.
@@ -308,9 +313,9 @@ follow, each judged on its own routed result (`eco_rounds.sh`). A round
 (`eco2.tcl`, with `FLOW_ECO_ROUND` counting from 1) reads the database and
 SPEF of the round before it and works mostly by sizing in place, so that
 the routed wires keep their extracted parasitics while each change is
-judged. A few input buffers that placement put far from their pins are
-moved beside them, with any delay cells that hold repair put between the
-port and the buffer. The driver of every pin over 290 ps at SS is sized to
+judged. An input buffer that stands 40 um or more from its pin is moved
+beside it,
+with any delay cells that hold repair put between the port and the buffer. The driver of every pin over 290 ps at SS is sized to
 the first cell that brings its loads under 265 ps, or else the first within
 3% of the best, since the largest cells buy little on a long wire; a
 driver that no size brings under 290 ps hands the farther half of its loads
