@@ -2,10 +2,13 @@
 # eco_close.tcl    listed cell swaps on the routed database
 # ============================================================================
 
-# The later rounds repair in one session with both corners, where an input
-# path's reference clock reads differently from the judge's own session a
-# corner. Misses left by that difference are mended here by the swaps listed
-# in flow/eco_close.txt, each checked beforehand in one session a corner.
+# The later rounds repair in one session with both corners and in the
+# functional mode, where an input path's reference clock reads differently
+# from the judge's own session a corner and mode, and they move no clock
+# gate. Misses that they leave are mended here by the changes listed in
+# flow/eco_close.txt, each checked beforehand in one session a corner.
+# Every change finds its cell by structure from a port or an RTL register,
+# never by a name that a repair generated, and checks the master it finds.
 set scripts [file dirname [info script]]
 source $scripts/open.tcl
 source $scripts/eco_common.tcl
@@ -54,23 +57,102 @@ proc port_hold_cells {port} {
     lrange $chain 0 end-1
 }
 
+# The clock gate of a register: the first ICG up its clock path through
+# buffers
+# A register by its netlist name, whose brackets the database escapes
+proc find_register {register} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $register]]
+    if {$inst eq "NULL"} { set inst [$::block findInst $register] }
+    if {$inst eq "NULL"} { error "eco_close.txt names register $register, which the block does not have" }
+    return $inst
+}
+
+proc register_gate {register} {
+    set inst [find_register $register]
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { error "register $register: clock path ends without a clock gate" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { error "register $register: $master on its clock path" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc register_pin {spec} {
+    set split [string last / $spec]
+    set inst [find_register [string range $spec 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $spec [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "eco_close.txt: $spec is no input pin" }
+    return $iterm
+}
+
 # ----------------------------------------------------------------------------
-# Swaps
+# Changes
 # ----------------------------------------------------------------------------
 
+# port-hold PORT CURRENT NEW: the one hold cell between an input port and
+#   its input buffer, of master CURRENT, becomes NEW.
+# gate-clock REGISTER LEVELS CURRENT: the clock gate of REGISTER, whose
+#   clock driver is of master CURRENT, takes its clock from the net LEVELS
+#   buffers further up its clock path, so that its registers are clocked
+#   earlier by the delay of those buffers and their wires.
+# pin-hold REGISTER/PIN CURRENT NEW: a delay cell of master NEW is put
+#   ahead of the data or scan input PIN of REGISTER, which is of master
+#   CURRENT, beside the register.
+
+set close_holds 0
 set handle [open $scripts/eco_close.txt]
 foreach line [split [read $handle] \n] {
     if {[regexp {^\s*(#|$)} $line]} continue
-    lassign $line query port current master
-    if {$query ne "port-hold"} { error "eco_close.txt: unknown query $query" }
-    set cells [port_hold_cells $port]
-    if {[llength $cells] != 1} { error "port $port: [llength $cells] hold cells ahead of its input buffer, not one" }
-    set inst [lindex $cells 0]
-    set name [$inst getName]
-    set found [[$inst getMaster] getName]
-    if {$found ne $current} { error "port $port: hold cell $name is $found, not $current" }
-    puts "close: port $port, $name $found -> $master"
-    replace_cell $name $master
+    set query [lindex $line 0]
+    switch -- $query {
+        port-hold {
+            lassign $line query port current master
+            set cells [port_hold_cells $port]
+            if {[llength $cells] != 1} { error "port $port: [llength $cells] hold cells ahead of its input buffer, not one" }
+            set inst [lindex $cells 0]
+            set name [$inst getName]
+            set found [[$inst getMaster] getName]
+            if {$found ne $current} { error "port $port: hold cell $name is $found, not $current" }
+            puts "close: port $port, $name $found -> $master"
+            replace_cell $name $master
+        }
+        gate-clock {
+            lassign $line query register levels current
+            set gate [register_gate $register]
+            set clock_pin [$gate findITerm CLK]
+            set old_net [$clock_pin getNet]
+            set driver [net_driver $old_net]
+            set found [[$driver getMaster] getName]
+            if {$found ne $current} { error "register $register: clock gate [$gate getName] is driven by $found, not $current" }
+            set source $driver
+            for {set level 0} {$level < $levels} {incr level} {
+                set source [net_driver [[$source findITerm A] getNet]]
+                if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
+                    error "register $register: fewer than $levels buffers above [$driver getName]"
+                }
+            }
+            set new_net [[output_iterm $source] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $new_net
+            lappend touched_nets $old_net $new_net
+            puts "close: clock gate [$gate getName] of $register from [$driver getName] ($found) to [$source getName] ([[$source getMaster] getName]), $levels buffers up"
+        }
+        pin-hold {
+            lassign $line query spec current master
+            set iterm [register_pin $spec]
+            set inst [$iterm getInst]
+            set found [[$inst getMaster] getName]
+            if {$found ne $current} { error "$spec: register is $found, not $current" }
+            set name close_hold_[incr close_holds]
+            lassign [$inst getLocation] x y
+            buffer_loads [$iterm getNet] [list $iterm] $master $name $x $y
+            puts "close: $master ($name) ahead of $spec"
+        }
+        default { error "eco_close.txt: unknown query $query" }
+    }
 }
 close $handle
 

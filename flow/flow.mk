@@ -11,7 +11,7 @@ FLOW_SYNTH_VT ?= L R SL
 FLOW_CG_MIN   ?= 4
 FLOW_DENSITY  ?= 0.55
 FLOW_ROUTABILITY ?= 1
-FLOW_ECO      ?= 2
+FLOW_ECO      ?= 3
 
 # Detailed routing runs alone, at its own pinned thread count, and stops
 # after pass FLOW_DRT_END_ITER, counted from 0, or once it is clean
@@ -117,7 +117,7 @@ $(eval $(call flow_stamp,close,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/eco_close.t
 $(eval $(call flow_stamp,finish,$(FLOW_SOURCES) $(FLOW_SDC_DEPS) flow/finish.tcl,FLOW_ECO=$(FLOW_ECO)))
 
 # FLOW_ECO counts the ECO stages ahead of the final database: the first ECO,
-# the later rounds and the closing swaps
+# the later rounds and the closing changes
 FLOW_FINISH_FROM = $(if $(filter 3,$(FLOW_ECO)),close,$(if $(filter 2,$(FLOW_ECO)),eco2,$(if $(filter 1,$(FLOW_ECO)),eco,route)))
 
 # An OpenROAD stage: the log keeps the tool's messages, the console its errors

@@ -46,7 +46,7 @@ The make variables below can be set on the command line.
 | `FLOW_ROUTABILITY` | 1 | routability-driven global placement |
 | `FLOW_DRT_THREADS` | 12 | threads of detailed routing and of the ECO stages, which run alone |
 | `FLOW_DRT_END_ITER` | 30 | last pass of the detailed router, counted from 0, in the route and ECO stages; the router stops earlier once clean |
-| `FLOW_ECO` | 2 | ECO stages ahead of the final database: 0 (the route), 1 (`eco`), 2 (`eco2`, the judged rounds) or 3 (`close`, the swaps listed in `flow/eco_close.txt`) |
+| `FLOW_ECO` | 3 | ECO stages ahead of the final database: 0 (the route), 1 (`eco`), 2 (`eco2`, the judged rounds) or 3 (`close`, the changes listed in `flow/eco_close.txt`) |
 | `FLOW_ECO_ROUNDS` | 4 | most rounds of the `eco2` stage |
 | `FLOW_PYTHON` | `$PYTHON_EXE` | Python with the `klayout` module |
 
@@ -314,8 +314,8 @@ follow, each judged on its own routed result (`eco_rounds.sh`). A round
 SPEF of the round before it and works mostly by sizing in place, so that
 the routed wires keep their extracted parasitics while each change is
 judged. An input buffer that stands 40 um or more from its pin is moved
-beside it,
-with any delay cells that hold repair put between the port and the buffer. The driver of every pin over 290 ps at SS is sized to
+beside it, with any delay cells that hold repair put between the port and
+the buffer. The driver of every pin over 290 ps at SS is sized to
 the first cell that brings its loads under 265 ps, or else the first within
 3% of the best, since the largest cells buy little on a long wire; a
 driver that no size brings under 290 ps hands the farther half of its loads
@@ -399,20 +399,25 @@ their data slew at 303.0 ps while sign-off found the port
 `fb_wdat_data[21]` at 384.7 ps, and the judge of that commit reads 381.2
 ps there, a miss, on the same database.
 
-The closing stage (`make close`, `flow/eco_close.tcl`) applies the cell
-swaps listed in `flow/eco_close.txt` to `eco2.odb`, and places and routes
-them as a round does, with the same straddle guard. A round repairs in one
-session with both corners, where an input path's reference clock reads
-differently from the judge's session of one corner: in run R18 the fifth
-round read +20.9 ps of setup on the path that its judge read at +7.2 ps, and
-changed nothing. Each listed swap is checked beforehand in one session a
-corner, and `final.odb` is made from `close.odb` (`FLOW_ECO` 3). A swap
-finds its cell by a query in `flow/eco_close.txt` (`port-hold`: the one
-hold cell between a port and its input buffer) and checks the cell's
-current master, and the stage stops if either differs. The list holds
-release 1.3's swap, which ran by name at commit `d66f944` on R18's
-database. The stage is outside the default build (`FLOW_ECO` 2), because
-that swap belongs to R18's database alone.
+The closing stage (`make close`, `flow/eco_close.tcl`) applies the changes
+listed in `flow/eco_close.txt` to `eco2.odb`, and places and routes them as
+a round does, with the same straddle guard, and `final.odb` is made from
+`close.odb` (`FLOW_ECO` 3, the default). The rounds repair in one session
+with both corners and in the functional mode, and move no clock gate, so
+they leave misses that the judge's sessions of one corner and mode see: in
+run R18 a fifth round read +20.9 ps of setup on a path that its judge read
+at +7.2 ps and changed nothing, and in run R20 rounds 3 and 4 changed no
+cell while a port register stood 104.9 ps after the mean and a shift-mode
+input path missed hold by 1.4 ps at FF. Each listed change is tried
+beforehand in one session a corner and mode. A change finds its cell by
+structure from a port or an RTL register and checks the master it finds,
+and the stage stops if either differs: `port-hold` swaps the one hold cell
+between a port and its input buffer, `gate-clock` hangs the clock gate of a
+register on the net a given number of buffers further up its clock path,
+and `pin-hold` puts a delay cell ahead of a register's data or scan input.
+The list holds release 1.4's changes (run R20). Release 1.3's swap, by name,
+ran at commit `d66f944` on R18's database, and in its query form at
+`e7a0d58`.
 
 `finish.tcl` writes
 `final.odb`, `final.def`, `final.v` and `final_power.v` first, then
