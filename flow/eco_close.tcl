@@ -98,6 +98,9 @@ proc register_pin {spec} {
 #   clock driver is of master CURRENT, takes its clock from the net LEVELS
 #   buffers further up its clock path, so that its registers are clocked
 #   earlier by the delay of those buffers and their wires.
+# gate-feed REGISTER LEVELS CURRENT NEW: the clock buffer LEVELS buffers
+#   up from the driver of REGISTER's clock gate (0: the driver itself), of
+#   master CURRENT, becomes NEW.
 # pin-hold REGISTER/PIN CURRENT NEW: a delay cell of master NEW is put
 #   ahead of the data or scan input PIN of REGISTER, which is of master
 #   CURRENT, beside the register.
@@ -139,6 +142,21 @@ foreach line [split [read $handle] \n] {
             $clock_pin connect $new_net
             lappend touched_nets $old_net $new_net
             puts "close: clock gate [$gate getName] of $register from [$driver getName] ($found) to [$source getName] ([[$source getMaster] getName]), $levels buffers up"
+        }
+        gate-feed {
+            lassign $line query register levels current master
+            set gate [register_gate $register]
+            set inst [net_driver [[$gate findITerm CLK] getNet]]
+            for {set level 0} {$level < $levels} {incr level} {
+                set inst [net_driver [[$inst findITerm A] getNet]]
+                if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+                    error "register $register: fewer than $levels buffers above the driver of [$gate getName]"
+                }
+            }
+            set found [[$inst getMaster] getName]
+            if {$found ne $current} { error "register $register: clock buffer [$inst getName], $levels up from its gate's driver, is $found, not $current" }
+            replace_cell [$inst getName] $master
+            puts "close: clock buffer [$inst getName] of $register, $levels up from its gate's driver, $found -> $master"
         }
         pin-hold {
             lassign $line query spec current master
