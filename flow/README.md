@@ -412,9 +412,12 @@ input path missed hold by 1.4 ps at FF. Each listed change is tried
 beforehand in one session a corner and mode. A change finds its cell by
 structure from a port or an RTL register and checks the master it finds,
 and the stage stops if either differs: `port-hold` swaps the one hold cell
-between a port and its input buffer, `gate-clock` hangs the clock gate of a
-register on the net a given number of buffers further up its clock path,
-and `pin-hold` puts a delay cell ahead of a register's data or scan input.
+between a port and its input buffer, `gate-feed` sizes a clock buffer a
+given number of levels up from the driver of a register's clock gate,
+`gate-clock` hangs that gate on the net a given number of buffers further
+up its clock path, and `pin-hold` puts a delay cell ahead of a register's
+data or scan input. Each was seen to stop the stage on a wrong master or an
+unknown register.
 The list holds release 1.4's changes (run R20). Release 1.3's swap, by name,
 ran at commit `d66f944` on R18's database, and in its query form at
 `e7a0d58`.
