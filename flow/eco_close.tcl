@@ -101,6 +101,11 @@ proc register_pin {spec} {
 # gate-feed REGISTER LEVELS CURRENT NEW: the clock buffer LEVELS buffers
 #   up from the driver of REGISTER's clock gate (0: the driver itself), of
 #   master CURRENT, becomes NEW.
+# branch-tap REGISTER LEVELS SKIP CURRENT: the clock buffer LEVELS up from
+#   the driver of REGISTER's clock gate, of master CURRENT, takes its input
+#   from the net SKIP buffers further up its clock path, so that the branch
+#   below it, and only that branch, is clocked earlier by the delay of the
+#   skipped buffers; the skipped buffers keep their other loads.
 # pin-hold REGISTER/PIN CURRENT NEW: a delay cell of master NEW is put
 #   ahead of the data or scan input PIN of REGISTER, which is of master
 #   CURRENT, beside the register.
@@ -157,6 +162,34 @@ foreach line [split [read $handle] \n] {
             if {$found ne $current} { error "register $register: clock buffer [$inst getName], $levels up from its gate's driver, is $found, not $current" }
             replace_cell [$inst getName] $master
             puts "close: clock buffer [$inst getName] of $register, $levels up from its gate's driver, $found -> $master"
+        }
+        branch-tap {
+            lassign $line query register levels skip current
+            set gate [register_gate $register]
+            set inst [net_driver [[$gate findITerm CLK] getNet]]
+            for {set level 0} {$level < $levels} {incr level} {
+                set inst [net_driver [[$inst findITerm A] getNet]]
+                if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+                    error "register $register: fewer than $levels buffers above the driver of [$gate getName]"
+                }
+            }
+            set found [[$inst getMaster] getName]
+            if {$found ne $current} { error "register $register: clock buffer [$inst getName], $levels up from its gate's driver, is $found, not $current" }
+            set input [$inst findITerm A]
+            set old_net [$input getNet]
+            set source [net_driver $old_net]
+            for {set level 1} {$level < $skip} {incr level} {
+                if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} break
+                set source [net_driver [[$source findITerm A] getNet]]
+            }
+            if {$skip < 1 || $source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
+                error "register $register: fewer than $skip buffers above [$inst getName]"
+            }
+            set new_net [[$source findITerm A] getNet]
+            $input disconnect
+            $input connect $new_net
+            lappend touched_nets $old_net $new_net
+            puts "close: clock buffer [$inst getName] ($found) of $register takes its input from the input net of [$source getName] ([[$source getMaster] getName]), $skip buffers up"
         }
         pin-hold {
             lassign $line query spec current master

@@ -415,9 +415,12 @@ and the stage stops if either differs: `port-hold` swaps the one hold cell
 between a port and its input buffer, `gate-feed` sizes a clock buffer a
 given number of levels up from the driver of a register's clock gate,
 `gate-clock` hangs that gate on the net a given number of buffers further
-up its clock path, and `pin-hold` puts a delay cell ahead of a register's
-data or scan input. Each was seen to stop the stage on a wrong master or an
-unknown register.
+up its clock path, `branch-tap` gives a clock buffer above that driver its
+input from a net a given number of buffers further up, so that only the
+branch below it is clocked earlier, and `pin-hold` puts a delay cell ahead
+of a register's data or scan input. Each was seen to stop the stage on a
+wrong master or an unknown register, and `branch-tap` also on more skipped
+buffers than the clock path has.
 The list holds release 1.4's changes (run R20). Release 1.3's swap, by name,
 ran at commit `d66f944` on R18's database, and in its query form at
 `e7a0d58`.
