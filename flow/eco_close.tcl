@@ -80,6 +80,22 @@ proc register_gate {register} {
     }
 }
 
+# The clock buffer LEVELS up from the driver of a register's clock gate (0:
+# the driver itself), which must be of master CURRENT
+proc gate_feed_buffer {register levels current} {
+    set gate [register_gate $register]
+    set inst [net_driver [[$gate findITerm CLK] getNet]]
+    for {set level 0} {$level < $levels} {incr level} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            error "register $register: fewer than $levels buffers above the driver of [$gate getName]"
+        }
+    }
+    set found [[$inst getMaster] getName]
+    if {$found ne $current} { error "register $register: clock buffer [$inst getName], $levels up from its gate's driver, is $found, not $current" }
+    return $inst
+}
+
 proc register_pin {spec} {
     set split [string last / $spec]
     set inst [find_register [string range $spec 0 [expr {$split - 1}]]]
@@ -150,31 +166,15 @@ foreach line [split [read $handle] \n] {
         }
         gate-feed {
             lassign $line query register levels current master
-            set gate [register_gate $register]
-            set inst [net_driver [[$gate findITerm CLK] getNet]]
-            for {set level 0} {$level < $levels} {incr level} {
-                set inst [net_driver [[$inst findITerm A] getNet]]
-                if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-                    error "register $register: fewer than $levels buffers above the driver of [$gate getName]"
-                }
-            }
-            set found [[$inst getMaster] getName]
-            if {$found ne $current} { error "register $register: clock buffer [$inst getName], $levels up from its gate's driver, is $found, not $current" }
+            set inst [gate_feed_buffer $register $levels $current]
+            set found $current
             replace_cell [$inst getName] $master
             puts "close: clock buffer [$inst getName] of $register, $levels up from its gate's driver, $found -> $master"
         }
         branch-tap {
             lassign $line query register levels skip current
-            set gate [register_gate $register]
-            set inst [net_driver [[$gate findITerm CLK] getNet]]
-            for {set level 0} {$level < $levels} {incr level} {
-                set inst [net_driver [[$inst findITerm A] getNet]]
-                if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-                    error "register $register: fewer than $levels buffers above the driver of [$gate getName]"
-                }
-            }
-            set found [[$inst getMaster] getName]
-            if {$found ne $current} { error "register $register: clock buffer [$inst getName], $levels up from its gate's driver, is $found, not $current" }
+            set inst [gate_feed_buffer $register $levels $current]
+            set found $current
             set input [$inst findITerm A]
             set old_net [$input getNet]
             set source [net_driver $old_net]
