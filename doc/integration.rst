@@ -18,20 +18,11 @@ ports and protocol rules are defined in *Bajada-cm coherence master:
 specification* and *Bajada-cm coherence master: interface*, cited below as
 "specification" and "interface" with a section number.
 
-The layout handed off is release 1.3, the final database of run R18 (commit
-``ab833c8``, flow ``d66f944``, RTL ``c4a7de7``). Its sign-off run ends with
-SIGNOFF OPEN on ``drc``, on a row of ``signoff/pending`` whose reason starts
-with ``tool:`` (markers inside the kit's ``fakeram_256x64`` abstract), and
-on the goals of cell area (9,166.9 um2 against 9,000) and ``power_mw``
-(39.93 mW against 38.8). Its release run, which allows nothing open, ends
-with SIGNOFF FAIL on both. The block is therefore not signed off. Only a
-line that reads SIGNOFF PASS signs it off.
-
-The RTL of the current sources adds the mends of design review rows T9 to
-T11 (interface, sections 4.3, 5.3 and 9), which no layout carries yet. The
-figures below are release 1.3's, taken from R18's record. R18's database
-was not kept, so a figure that the record does not hold is marked as not
-recorded.
+The layout handed off is release 1.4, the final database of run R22 (flow
+``c6980fa``, RTL ``29a8e20``, with the mends of design review rows T9 to
+T11; interface, sections 4.3, 5.3 and 9). Its sign-off verdict and the
+commit that records it are given in the project's README. Only a line that
+reads SIGNOFF PASS signs the block off.
 
 A figure measured on a layout names its run. Rules, budgets, port counts, the
 outline and the bump pattern do not depend on the layout, and each cites the
@@ -89,7 +80,9 @@ or 1.248 um apart. The supply pins are the M9 straps of section 4.2.
 
 No stage after the floorplan moves a pin. Release 1.3's LEF holds 1,384
 pins with 1,409 port shapes, each equal in place and shape to release 1.2's
-(``make check-lef`` on R18).
+(``make check-lef`` on R18). Release 1.4 keeps the floorplan's pin script
+and outline; ``make check-lef`` was not run on its views, since release
+1.2's LEF is not in R22's build folder.
 
 4 Supply
 ========
@@ -151,15 +144,15 @@ bumps directly and has no level below it, so it takes the whole limit. None of
 the 3% is left for the top level.
 
 Sign-off measures the static drop at its full-load power figure, which was
-39.93 mW in run R18. ``make ir-margin`` scales the drop of each rail by 1.25
-and holds it against 3%. The results of run R18 are given in the following
-table.
+39.89 mW in run R22, the release 1.4 database. ``make ir-margin`` scales the
+drop of each rail by 1.25 and holds it against 3%. The results of run R22
+are given in the following table.
 
 =====  ======================  =====  =========================  =====
 rail   drop at full load       limit  drop at 1.25 times power   limit
 =====  ======================  =====  =========================  =====
-VDD    1.67%                   2.4%   2.09%                      3%
-VSS    2.30%                   2.4%   2.88%                      3%
+VDD    1.91%                   2.4%   2.39%                      3%
+VSS    2.22%                   2.4%   2.78%                      3%
 =====  ======================  =====  =========================  =====
 
 5 Power
@@ -173,24 +166,22 @@ Standard-cell power includes the clock tree, and glitches are not counted.
 Macro power is not measured. Each SRAM is given a fixed figure of 1.5 mW for a
 64x256 ``fakeram7_64x256`` and 0.8 mW for a 256x64 ``fakeram_256x64``
 (specification, section 8). The four of each give 9.2 mW in each window, and
-the macro share and the totals are therefore estimates. The power of run R18,
-the release 1.3 database, at the three loads is given in the following table
-(``make power``). The idle and quarter-load ratios of sign-off were 8.6% and
-36.9%.
+the macro share and the totals are therefore estimates. The power of run R22,
+the release 1.4 database, at the three loads is given in the following table
+(``make power``). The idle and quarter-load ratios of sign-off are 10.2% and
+36.2%.
 
 ============  =====================  ======================  ===================  =======================
 window        requests per           std-cell (mW)           macros (mW),         total (mW)
               1,000 cycles                                   estimate
 ============  =====================  ======================  ===================  =======================
-idle          0                      1.63                    9.2                  10.83
-quarter load  131.0                  6.94                    9.2                  16.14
-full load     523.6                  18.83                   9.2                  28.03
+idle          0                      1.91                    9.2                  11.11
+quarter load  131.0                  6.80                    9.2                  16.00
+full load     523.6                  18.77                   9.2                  27.97
 ============  =====================  ======================  ===================  =======================
 
-These windows were simulated with the kit's model of ``fakeram_256x64``,
-whose write ORs into the stored word. The project's own model, which
-replaces the word, is used from the current sources on, and no layout has
-been measured with it yet.
+These windows were simulated with the project's models of both SRAMs, whose
+write replaces the stored word.
 
 The request rates are those of the window definitions (specification, section
 7.4). ``make power`` also prints the power of the SRAMs' Liberty views, which
@@ -224,23 +215,23 @@ them.
 
 The arrival of each clock at the register clock pins of the block, counted from
 its clock port, is given in the following table for top-level balancing. The
-figures are from the final database of run R18 with its extracted parasitics
+figures are from the final database of run R22 with its extracted parasitics
 in the ``func`` mode, given by ``make clock-latency`` in one session for each
 corner. Each register's arrival is taken midway between its early and late
 paths, as the constraints take it, and the SRAM clock pins are left out. The
 mean is the reference of the port budgets of section 6.3, so a top level
-balances ``clk`` to 589.3 ps at SS, 433.5 ps at TT and 344.3 ps at FF.
+balances ``clk`` to 543.0 ps at SS, 399.2 ps at TT and 317.2 ps at FF.
 
-========  ======  ======================  =======================  ======================
-clock     corner  min (ps)                mean (ps)                max (ps)
-========  ======  ======================  =======================  ======================
-``clk``   SS      517.5                   589.3                    693.3
-``clk``   TT      not recorded            433.5                    not recorded
-``clk``   FF      not recorded            344.3                    not recorded
-========  ======  ======================  =======================  ======================
-
-R18's record holds no ``pclk`` arrival. Release 1.3's Liberty models carry
-it (below).
+========  ======  ==========  ========  =========  ==========
+clock     corner  registers   min (ps)  mean (ps)  max (ps)
+========  ======  ==========  ========  =========  ==========
+``clk``   SS      9,365       482.0     543.0      640.9
+``clk``   TT      9,365       352.4     399.2      461.0
+``clk``   FF      9,365       278.5     317.2      363.1
+``pclk``  SS      60          95.8      136.1      174.3
+``pclk``  TT      60          70.8      100.9      129.7
+``pclk``  FF      60          56.8      81.2       104.4
+========  ======  ==========  ========  =========  ==========
 
 The Liberty models of section 10 carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, which a top-level timer
@@ -440,7 +431,7 @@ the shift mode takes both resets as held inactive while the chains shift.
 The order of each chain is written by the flow to ``scan_chains_ordered.txt``
 in its build folder. It is not one of the views of section 10.
 ``make scan-shift`` checks the final netlist against it and shifts a random
-pattern through every chain. On run R18 it gives SCAN-SHIFT PASS.
+pattern through every chain. On run R22 it gives SCAN-SHIFT PASS.
 
 10 Views
 ========

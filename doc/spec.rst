@@ -1049,28 +1049,27 @@ their definitions and fails on any of the following:
 The full-load run fails by itself when the slice offers no request in some
 cycle of its window.
 
-The routed netlist of the current layout, with its extracted parasitics,
-gives the figures of the following table for these windows.
+The final netlist of release 1.4 (run R22), with its extracted parasitics,
+gives the figures of the following table for these windows (``make
+power-ratio`` in ``make signoff``, with the project's models of both SRAMs).
 
 =============  ==================  ===========  ======  =====
 window         requests per 1,000  std-cell mW  ratio   limit
                cycles
 =============  ==================  ===========  ======  =====
-full load      523.6               18.90        100%
-quarter load   131.0               7.55         39.96%  40%
-idle           0                   2.59         13.7%   15%
+full load      523.6               18.77        100%
+quarter load   131.0               6.80         36.2%   40%
+idle           0                   1.91         10.2%   15%
 =============  ==================  ===========  ======  =====
-
-The quarter-load ratio is 0.04 points under its limit, so a small rise in
-quarter-load activity or a small fall in full-load power would fail it.
 
 7.5 Power by group
 ------------------
 
 The standard-cell power of the idle and quarter-load windows is split by group
-in the following table. The figures come from the routed netlist of the
-current layout (``final.v`` with ``final.spef``, built before the domain-table
-gate of section 7.1) with the activity of each window. A group holds the
+in the following table. The figures come from the routed netlist of an
+earlier layout (``final.v`` with ``final.spef``, built before the domain-table
+gate of section 7.1, not release 1.4's; the split has not been measured on
+release 1.4) with the activity of each window. A group holds the
 internal and switching power of its cells. A buffer of the ungated clock tree
 is shared among the registers and leaf gates below it, and a buffer with a
 region gate below it counts as trunk.

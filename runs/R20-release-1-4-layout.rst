@@ -193,22 +193,71 @@ The committed list of R20 (list 2 of section 4) ran first, at ``1f60a8f``:
 499 s (16.7 GB), no marker, GDS with no error. Its final database, judged
 in one session a corner and mode:
 
-==========================  =========  ====================================
-figure                      R22, list  note
+==========================  ============  ====================================
+figure                      R22, list     note
                             2
-==========================  =========  ====================================
+==========================  ============  ====================================
 setup at SS                 +21.1
 port registers, SS TT FF    43.2,
                             41.6, 42.6
 hold SS func, shift         +5.6,
                             +14.7
 hold TT func, shift         -3.9, +9.6
-hold FF func, shift         -8.7, +4.4  ``fb_prsp_id[5]`` to the scan input
-                                        of ``answer_id[0]``, whose clock
-                                        gate stayed behind the leaf
+hold FF func, shift         -8.7, +4.4    ``fb_prsp_id[5]`` to the scan input
+                                          of ``answer_id[0]``, whose clock
+                                          gate stayed behind the leaf
 data slew SS, clock slew    288.4,
 TT                          54.6
-==========================  =========  ====================================
+==========================  ============  ====================================
 
 ``c6980fa`` adds a delay cell (HB4xp67) at ``answer_id[0]``'s scan input
 and the closing stage ran again on the same round-4 database.
+
+==========================  ============  ====================================
+figure                      R22 final     note
+==========================  ============  ====================================
+closing stage               0 markers     two delay cells, 183,718 instances
+                                          (list of ``c6980fa``)
+setup at SS                 +19.9
+port registers, SS TT FF    43.2,
+                            41.6, 42.6
+hold SS func, shift         +9.0, +14.7
+hold TT func, shift         +6.8, +9.6
+hold FF func, shift         +3.8, +4.4
+data slew SS, clock slew    288.4,
+TT                          54.6
+==========================  ============  ====================================
+
+8 Sign-off of R22 (release 1.4)
+===============================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``acaf7a4``
+over R22's build folder; no stage of the flow ran again. ``signoff`` 1.6d
+read SIGNOFF OPEN with 26 checks passed, ``drc`` open on its ``tool:`` row
+(8 markers of M4.S.2 inside the ``fakeram_256x64`` abstract at
+``u_pred_bank1``) and ``goals`` open on cell area (9,173.9 um2 against
+9,000) and ``power_mw`` (39.89 against 38.8). Its figures are in
+runs/signoff.csv: setup +19.9 ps at SS, hold +9.0, +6.8 and +3.8 ps at SS,
+TT and FF (the same in the shift mode), clock slew 54.6 ps, port registers
+55.0 ps from the mean (the judge read 43.2 ps at SS; the difference was not
+looked into), `clk` arrival 543.0 ps at SS with a spread of 158.9 ps, IR
+drop 2.224%. The own steps passed: power sources, floorplan, macro spacing,
+RESET-X, SCAN-SHIFT, SLVT-SHARE (5.91% of cells, 3,709 of 62,786) and
+POWER-RATIO (idle 10.2%, quarter 36.2%, with the project's SRAM models).
+
+On the same build folder: ``make clock-latency`` (``clk`` 482.0, 543.0 and
+640.9 ps at SS, means 399.2 at TT and 317.2 at FF; ``pclk`` means 136.1,
+100.9 and 81.2 ps), ``make tree-cells`` (2,170 buffers, 135 gates), ``make
+hold-trace`` (1,468 hold cells: port inputs 833, register paths 404, scan
+paths 162, SRAM pins 69), ``make power`` (standard cells 1.91, 6.80 and
+18.77 mW) and ``make ir-margin`` (VDD 1.91%, VSS 2.22%; 2.39% and 2.78% at
+1.25 times; IR-MARGIN PASS).
+
+9 Not run or not checked
+========================
+
+* ``signoff run --release`` on R22.
+* ``make check-lef``: release 1.2's LEF, its reference, is not in R22's
+  build folder. ``make parasitics-compare`` on R22.
+* Why R22's global route differs from R20's from equal inputs.
+* The ``branch-tap`` query on a routed database.

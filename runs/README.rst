@@ -114,6 +114,17 @@ R19    29a8e20, flow 3ecf8b2   global route    10.0      0         5.0      0 (G
 R19    29a8e20, flow 3ecf8b2   first later     not read  not read  not read 0 (GRT)     5,409    not read
                                round, stopped                                           after 6
                                                                                         passes
+R20    29a8e20, flow 9b92f7a   placement       -83.8     -2,095    not run  not read    not run  8,541 um2
+R20    29a8e20, flow 9b92f7a   global route    9.4       0         not read 0 (GRT)     not run  9,153 um2
+R20    29a8e20, flow 6d8d87b   fourth round    23.1      0         2.8      0 (GRT)     0        not read
+                               and closing
+                               stage, final
+R21    29a8e20, variant        first later     not read  not read  -48.5    0 (GRT)     0        not read
+       outside the project     round, stopped
+R22    29a8e20, flow cbe71ef   global route    11.2      0         2.6      0 (GRT)     not run  9,154 um2
+R22    29a8e20, flow c6980fa   fourth round    19.9      0         3.8      0 (GRT)     0        9,174 um2
+       (release 1.4)           and closing
+                               stage, final
 =====  ======================  ==============  ========  ========  ======== ==========  =======  =============
 
 The detailed-route rows of R5 and R7 are first passes, after which each was
@@ -168,6 +179,16 @@ R19 is the first build of the mended RTL, from an empty build folder on a
 new machine. Its first later round left 5,409 markers after six passes of
 detailed routing and was stopped, so it has no final database or sign-off
 run (runs/ record R19).
+
+R20 builds the mended RTL with the port buffers held beside their pins,
+from R19's synthesis and floorplan, through four later rounds and two
+closing lists; its final database missed the port-register limit at SS
+(72.8 ps against 62.5) and its build folder was lost with its machine. R21
+was a variant of it, stopped in its first later round. R22 is release 1.4's
+run: the same flow from an empty build folder, whose global route did not
+repeat R20's, with the closing list of ``c6980fa``; its final row is the
+judge of the final database, one session a corner and mode, and its
+sign-off run is in runs/signoff.csv (runs/ record R20 to R22).
 
 History from the README
 =======================

@@ -31,19 +31,19 @@ bajada_cm,bench_workload_end_ns,23411.9
 bajada_cm,bench_workload_requests_per_kcycle,523.6
 bajada_cm,bench_workload_snoops_per_kcycle,250.1
 bajada_cm,bench_workload_start_ns,13624.4
-bajada_cm,cell_area_um2,9166.88
+bajada_cm,cell_area_um2,9173.93
 bajada_cm,core_area_um2,30755.6
 bajada_cm,die_area_um2,32332.6
-bajada_cm,excepted_endpoints,9672
+bajada_cm,excepted_endpoints,9676
 bajada_cm,exceptions,10
-bajada_cm,hold_slack_ns,0.006186
+bajada_cm,hold_slack_ns,0.00382
 bajada_cm,max_delays_ns,1.25
 bajada_cm,period_ns,1.25
-bajada_cm,power_mw,39.9301
-bajada_cm,setup_slack_ns,0.020916
-bajada_cm,synth_cells,55538
-bajada_cm,timed_endpoints,41972
-bajada_cm,wire_length_um,1.07079e+06
+bajada_cm,power_mw,39.8948
+bajada_cm,setup_slack_ns,0.019862
+bajada_cm,synth_cells,55759
+bajada_cm,timed_endpoints,41978
+bajada_cm,wire_length_um,1.06985e+06
 bajada_cm_rev12,bench_floor0_request_to_broadcast_cycles,5
 bajada_cm_rev12,bench_floor0_snoop_to_response_cycles,2
 bajada_cm_rev12,bench_floor1_end_ns,17106.9

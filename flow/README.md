@@ -408,8 +408,10 @@ they leave misses that the judge's sessions of one corner and mode see: in
 run R18 a fifth round read +20.9 ps of setup on a path that its judge read
 at +7.2 ps and changed nothing, and in run R20 rounds 3 and 4 changed no
 cell while a port register stood 104.9 ps after the mean and a shift-mode
-input path missed hold by 1.4 ps at FF. Each listed change is tried
-beforehand in one session a corner and mode. A change finds its cell by
+input path missed hold by 1.4 ps at FF (run R22: 70.8 ps and 3.2 ps). A
+list is judged by running it through the stage and the finish and judging
+the final database; in R20 a trial of one session a corner read a port
+register 17 ps earlier than the routed result. A change finds its cell by
 structure from a port or an RTL register and checks the master it finds,
 and the stage stops if either differs: `port-hold` swaps the one hold cell
 between a port and its input buffer, `gate-feed` sizes a clock buffer a
@@ -421,7 +423,8 @@ branch below it is clocked earlier, and `pin-hold` puts a delay cell ahead
 of a register's data or scan input. Each was seen to stop the stage on a
 wrong master or an unknown register, and `branch-tap` also on more skipped
 buffers than the clock path has.
-The list holds release 1.4's changes (run R20). Release 1.3's swap, by name,
+The list holds release 1.4's changes (run R22); `branch-tap` is not in it
+and has run on no routed database. Release 1.3's swap, by name,
 ran at commit `d66f944` on R18's database, and in its query form at
 `e7a0d58`.
 
