@@ -496,7 +496,7 @@ command                 action                                              resu
                         of the sign-off report
 ======================  ==================================================  ================================
 
-On the views of run R18, the release 1.3 database, ``make check-views``
+On the views of run R22, the release 1.4 database, ``make check-views``
 ends with CHECK-VIEWS PASS.
 
 Only the ports that it times are compared with the block, and the other arcs of
