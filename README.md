@@ -27,7 +27,7 @@ below is signed off.
 | 1.1 | `4c9de7d` (flow `3caa36b`) | `94aceb2` | SIGNOFF OPEN, 27 passed, `drc` on its `tool:` row | SIGNOFF FAIL, `drc` | R14 |
 | 1.2 | `301f792` (ECO on 1.1's database) | `94aceb2` and its patch | SIGNOFF OPEN, `drc` and the ECO's `nets_rerouted` goal on pending rows | SIGNOFF FAIL, `drc` and `goals` | R16 |
 | 1.3 | `ab833c8` (flow `d66f944`) | `c4a7de7` (revision 1.2 folded, tracker restructured) | SIGNOFF OPEN, 26 passed, `drc` on its `tool:` row and `goals` (cell area, `power_mw`) on pending rows | SIGNOFF FAIL, 27 passed, `drc` and `goals` | R18 |
-| 1.4 | run at `acaf7a4` (flow `c6980fa`); record committed after it | `29a8e20` (rows T9 to T11 mended) | SIGNOFF OPEN, 26 passed, `drc` on its `tool:` row and `goals` (cell area, `power_mw`) on pending rows | not run | R22 |
+| 1.4 | `f7bd703` (run at `acaf7a4`, flow `c6980fa`) | `29a8e20` (rows T9 to T11 mended) | SIGNOFF OPEN, 26 passed, `drc` on its `tool:` row and `goals` (cell area, `power_mw`) on pending rows | not run | R22 |
 
 Release 1.2 added the core register SCOPE_FLOOR as an ECO on release 1.1's
 routed database. Release 1.3 folds it into the sources (`d08f521`) and is a
