@@ -355,9 +355,9 @@ grants the fabric 128 read-data credits after its reset and returns one on
 ``fb_rdat_credit`` for each beat sent to the slice.
 
 After DONE for a WRITEBACK, the master sends the four beats on ``fb_wdat`` in
-ascending order, each under a credit from ``fb_wdat_credit``. A beat that has
-not arrived from the slice yet is waited for. The credit counter follows the
-rules of 4.4, with overflow in ``STATUS.FB_CREDIT_OVERFLOW``.
+ascending order, each under a credit from ``fb_wdat_credit``. A line is sent
+only once all four of its beats have arrived from the slice. The credit counter
+follows the rules of 4.4, with overflow in ``STATUS.FB_CREDIT_OVERFLOW``.
 
 5.6 Window and release
 ----------------------

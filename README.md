@@ -69,7 +69,7 @@ the final database (one session a corner and mode), and `make power`,
 
 | target | limit | release 1.3 (R18) | release 1.4 (R22) |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 500 | 523.6 (floor 1 509.2 and floor 2 485.1, every line homed on this chip) | 523.6 (floor 1 509.2, floor 2 485.1) |
+| sustained requests per 1,000 cycles | at least 500 | 523.6 (floor 1 509.2 and floor 2 485.1, every line homed on this chip) | 523.6 (floor 1 509.2 and floor 2 485.1, every line homed on this chip) |
 | request to broadcast, snoop to response | at most 6 and 5 cycles | 5 and 2 at floors 0 to 3 | 5 and 2 at floors 0 to 3 |
 | bench runs on RTL, synthesized and final netlists | 12 of 12 each | `bench` 16 of 16, `gatesim` 24 of 24 | `bench` 16 of 16, `gatesim` 24 of 24 |
 | line and branch coverage | at least 90% each | `coverage` passed | `coverage` passed |
